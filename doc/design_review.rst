@@ -1,0 +1,133 @@
+Queluz-HDMA design review
+=========================
+
+The plan was reviewed before any design work by readers who had no part in it
+and who had only the requirements and the plan. Each worked concrete cases
+through it and reported the faults that they could show. The plan was fixed as
+the table says. Later changes to the architecture were reviewed the same way,
+and their findings follow the first table.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bin 10 is hit in cycle t, another bin in t+1 and bin 11 (same SRAM
+       word) in t+2. The third read meets the first write to that word at one
+       edge. The SRAM does not resolve it, and a forward on the same bin alone
+       misses it. The SRAM model returns the old word, so simulation alone
+       would not show it.
+     - high
+     - Forward on the word (bank, zone, ``bin[7:1]``) and carry whole 32-bit
+       words. A read whose word is written at the same edge is not issued. The
+       SRAM wrapper asserts that no read and write meet on one address.
+     - testbench run ``forward``, with the wrapper's assertion live
+   * - R2
+     - RAW zone at 16 bins. Each block offers a 37-bit unit and then seven
+       32-bit units, so 5 bits are left per block. After six blocks the packer
+       holds 30 bits and the next block offers 37, which is 67 bits in a
+       64-bit window. The stream stops for good and every later frame sync is
+       an overrun. Widths 1, 2, 2, 2 reach the same state.
+     - high
+     - When the packer pointer is above 27, the coder sends the tag alone.
+     - testbench run ``packer``, model drain check
+   * - R3
+     - ``presetn`` falls just before the ``clk`` edge that loads the core's
+       configuration copy. An asynchronous clear of the held bus inside the
+       copy's setup window can leave a value that was never written.
+       Likewise ``rst_n`` reached the APB state machine unsynchronized during
+       a read.
+     - medium
+     - Each reset enters the other domain only through a two-flop
+       synchronizer. Held configuration and snapshot registers change only on
+       a handshake. The minimum reset lengths cover these stages.
+     - testbench runs ``reset_core``, ``reset_apb``, ``reset_both``
+   * - R4
+     - ``clk`` in the middle of the north edge lies over lane 0's SRAMs. A
+       stock tree reaches about 3.25 ns of insertion delay against 2.7 ns.
+     - high
+     - ``clk`` enters just east of the SRAMs, and a placed trunk runs down the
+       channel east of the SRAM rows with one tap for each band.
+     - clock skew and insertion script on every routed layout
+   * - R5
+     - A core sized at 54% from the first synthesis reaches 57 to 61% after
+       scan mapping, the clock tree, hold buffers and repair.
+     - medium
+     - Size the core from (SRAM area + 1.18 x scan-mapped cell area) / 0.54.
+     - floorplan check on the placed design
+   * - R6
+     - The late change adds three flops in each clock domain to existing
+       clock-gate leaves. A leaf that already drives 8 sinks reaches 11, over
+       the fanout limit of 8.
+     - medium
+     - The base tree keeps the leaves of the configuration registers and the
+       scheduler's start logic at 5 sinks or fewer.
+     - floorplan and scan check, the late change's own sign-off run
+   * - R7
+     - An all-zero zone opened its packet with the header and left the link
+       idle for about 130 cycles while the compressor read the zone.
+     - medium
+     - The header enters the stream FIFO together with the zone's first code
+       word. Idle cycles inside a packet remain only while a compressor codes
+       more slowly than the link takes the words, and the testbench counts
+       them.
+     - testbench run ``mixed``
+
+Findings on later changes
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - RAW frame set at 16 bins with a double block buffer. A word read in
+       cycle r is in its slot in r+3, and a slot is free only after its
+       block's last coder step. Block j+2 can then start to load only when
+       block j is coded, so two blocks take 18 cycles for 16 words. A zone
+       takes about 146 link cycles and the set about 2,340 against 2,200.
+     - high
+     - Three block slots per compressor.
+     - model drain check, testbench run ``workload``
+   * - R9
+     - ENABLE is 0 after the zero-fill and the TDCs send 1,000 hits to one
+       bin. Nothing stops them, so the first histogram after ENABLE starts at
+       1,000. Hits after a frame sync with ENABLE clear do the same.
+     - high
+     - An event counts only while a frame is open in its cycle, and the open
+       bit travels with the event.
+     - testbench run ``frame_sync``
+   * - R10
+     - After an odd number of snapshot reads both toggles are 1. A read sets
+       the request to 0, then ``rst_n`` clears the acknowledge to 0, which
+       matches. If the acknowledge reaches ``pclk`` one cycle before the core
+       reset does, the read ends without an error and returns a stale
+       snapshot.
+     - medium
+     - The acknowledge synchronizers have one flop more than the core reset
+       synchronizer, and a read that sees both in one cycle ends with
+       ``apb_slverr``.
+     - testbench run ``reset_core`` (core reset in each cycle of a snapshot
+       read)
+   * - R11
+     - The scheduler holds 3 credits when ``rst_n`` alone is pulsed. The count
+       returns to 8, and the 5 credits that the packetizer still owes each set
+       CREDIT_ERROR although it behaved correctly.
+     - medium
+     - Credit returns before the first word after a core reset are dropped
+       without an error. The specification asks the packetizer to return
+       owed credits before then and to drop an unfinished packet.
+     - testbench run ``credits``

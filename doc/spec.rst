@@ -1,0 +1,577 @@
+Queluz-HDMA specification
+=========================
+
+Queluz-HDMA is the histogram readout scheduler and DMA of the logic tier of a
+stacked SPAD depth sensor. The TDCs of the 4x4-zone direct time-of-flight array
+send photon timestamps on four event lanes. The block builds one histogram of
+arrival times for each of the 16 zones and, on every frame sync, sends the
+previous frame's histograms, compressed, to the CSI-2 packetizer over a credit
+link. An APB port gives the mode, the frame counters and the status.
+
+The block is one flat level, ``hdma``, in IHP SG13G2. It runs on a 120 MHz core
+clock (``clk``) and a 50 MHz APB clock (``pclk``) that is asynchronous to it.
+Ports and registers are given in the interface specification (``doc/interface.rst``);
+this document gives the function, the timing at the ports, the structure and the
+physical plan.
+
+Terms
+-----
+
+A *cycle* is one period of ``clk``. Cycle ``n`` runs from rising edge ``n`` to
+rising edge ``n+1``. An input *in cycle c* is sampled at the edge that ends cycle
+``c``. A register *loaded at the end of cycle n* shows its new value from cycle
+``n+1`` on. Every timing rule below is stated in these terms, and the reference
+model follows them exactly.
+
+``B`` is the number of bins in a compression block (the parameter
+``BLOCK_BINS``, 8, 16 or 32). ``NB = 256 / B`` is the number of blocks in a zone.
+
+Function
+--------
+
+Histograms
+~~~~~~~~~~
+
+Lane ``i`` carries ``ev_valid[i]``, ``ev_zone[2i+1:2i]`` and ``ev_bin[8i+7:8i]``
+in every cycle. There is no backpressure. The zone number is
+``z = 4 * i + ev_zone``. Every zone has 256 bins of 16 bits, which saturate at
+65535. Two bins share a 32-bit word: bin ``2k`` is bits 15:0 and bin ``2k+1`` is
+bits 31:16 of word ``k``.
+
+Lane ``i`` owns two two-port 512x32 SRAMs, bank 0 and bank 1, addressed by
+``{ev_zone, bin[7:1]}``. One bank accumulates the open frame while the other is
+drained. The banks of all four lanes swap together.
+
+An event on lane ``i`` in cycle ``c`` counts if and only if a frame is open in
+cycle ``c + 3`` (see `Frame control`_). It then adds one to its bin in the bank
+that accumulates in cycle ``c + 3``. Every counted event counts, including hits
+on one bin in consecutive cycles and on both bins of one word. An event that
+does not count changes nothing.
+
+Frame control
+~~~~~~~~~~~~~
+
+Cycle 0 is the first cycle in which the core is out of reset (see `Resets`_).
+In cycles 0 to 511 port B of all eight SRAMs writes zeros, to address ``n`` in
+cycle ``n``. The block is *ready* from cycle 512.
+
+A frame sync in cycle ``f`` is handled in cycle ``d = f + 2``. The frame
+controller's new state holds from cycle ``d + 1``. The state is: whether a frame
+is open, the accumulating bank (0 after reset), whether a drain is busy, the
+number of the open frame, and the counters. The MODE bits used are those of the
+core's copy of the configuration in cycle ``d``.
+
+.. list-table:: Handling of a frame sync in cycle d
+   :header-rows: 1
+
+   * - Condition in cycle d
+     - Action
+   * - not ready
+     - ignored, nothing counts
+   * - drain busy
+     - refused: STATUS.OVERRUN is set and OVERRUN_COUNT counts one
+   * - frame open, ENABLE set
+     - banks swap, a new frame opens, the old frame is drained
+   * - frame open, ENABLE clear
+     - banks swap, no frame is open, the old frame is drained
+   * - no frame open, ENABLE set
+     - a frame opens in the accumulating bank, nothing is drained
+   * - no frame open, ENABLE clear
+     - ignored
+
+Frames are numbered from 0 after a core reset, and each frame takes the next
+number when it opens. FRAME_COUNT reads the number of frames opened. A drain
+sends the frame's histograms with MODE.RAW as it was in cycle ``d``.
+
+A drain is busy from cycle ``d + 1``. The compressors may read the drained bank
+from cycle ``d + 4``, so the last events of the old frame (the event of cycle
+``f - 1`` is written at the end of cycle ``d + 2``) have landed. The drain ends
+when the scheduler sends the sixteenth end of packet of the set in cycle ``e``.
+The drain is no longer busy from cycle ``e + 2``, and DRAIN_COUNT counts one in
+the same cycle.
+
+The sequencer spaces frame syncs at least 2,500 cycles apart, and a set drains
+in at most 2,200 link cycles (see `Drain bound`_), so a refused frame sync
+only occurs when the link is starved of credits.
+
+Block code
+~~~~~~~~~~
+
+Each zone becomes one packet. The first word is the header.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - zone (0 to 15)
+   * - 5:4
+     - block size: 0 for 8 bins, 1 for 16, 2 for 32
+   * - 6
+     - RAW
+   * - 15:7
+     - zero
+   * - 31:16
+     - frame number, bits 15:0
+
+The code of the zone follows as a bit stream, packed into 32-bit words from
+bit 0 upward. The first bit of the stream is bit 0 of the first code word. The
+last word is padded with zeros.
+
+The blocks of the zone are coded in order. The width ``w`` of a block is the
+number of bits of its largest bin (0 for an empty block, at most 16). In RAW
+mode every block has width 16. A block of width ``w > 0`` is coded as a 5-bit
+tag equal to ``w``, followed by ``w`` planes of ``B`` bits. Plane ``p`` holds
+bit ``p`` of each bin of the block, bin 0 at its bit 0, and plane 0 comes first.
+Empty blocks (outside RAW mode) are coded as runs. A run of ``r`` empty blocks
+(1 to 15) is the 5-bit tag ``16 + r``. A run ends at a block that is not empty,
+at the end of the zone, or when it reaches 15 blocks. Tag 0 is not used. Every
+field enters the stream with its bit 0 first.
+
+A zone packet therefore holds at most
+``1 + ceil(NB * (5 + 16 * B) / 32)`` words: 134 at 8 bins, 132 at 16 and 131 at
+32.
+
+Compressor timing
+~~~~~~~~~~~~~~~~~
+
+Each lane has one compressor. It reads the drained bank one word per cycle,
+clears each word behind the read, collects blocks, codes them and packs the
+code into 32-bit words for the lane's stream FIFO. The rules below fix its
+cycle timing.
+
+*Reads.* Blocks are numbered ``j = 0 .. 4 * NB - 1`` over the lane's four
+zones in order, so block ``j`` holds words ``j * B/2`` to ``j * B/2 + B/2 - 1``
+of the bank. A block is read in ``B/2`` consecutive cycles. The first read of
+block ``j`` is issued in the first cycle ``r`` that satisfies all of:
+
+- ``r >= d + 4``,
+- no read of block ``j - 1`` is issued in cycle ``r``, and
+- block slot ``j mod 3`` is free in cycle ``r``.
+
+The compressor has three block slots. Block ``j`` holds slot ``j mod 3`` from
+its first read to the last coder step that uses it, and the slot is free again
+in the next cycle. The word read in cycle ``r`` is written with zeros through
+port B at the end of cycle ``r + 1``, and it is in its slot from cycle ``r + 3``.
+Block ``j`` is *loaded* from cycle ``L_j = r_last + 3``, where ``r_last`` is the
+cycle of its last read.
+
+*Coder steps.* The coder makes at most one step per cycle. A step in cycle
+``t`` needs the stream FIFO to hold at most 14 words in cycle ``t``, and a step
+that concerns block ``j`` needs block ``j`` loaded. The steps, in order, are:
+
+- For each block ``j`` of the zone:
+
+  - an empty block (not RAW): one step. The run count goes up by one. If it
+    reaches 15, the step sends the run tag 31 and the count returns to 0.
+  - any other block: if the run count is not 0, one step sends the run tag
+    ``16 + count`` and the count returns to 0. Then the block's data units
+    follow, one step each.
+
+- At the end of the zone: if the run count is not 0, one step sends its run
+  tag. Then one flush step follows if the packer holds any bits.
+
+The last step that uses block ``j`` (its empty-block step or its last data
+unit) frees its slot. The end-of-zone steps use no slot.
+
+*Data units.* The planes of a block of width ``w`` form ``w * B`` bits, cut into
+``G = ceil(w * B / 32)`` groups of 32 bits, the last one possibly shorter. In
+the block's first data step the packer pointer ``p`` (below) decides the units:
+
+- ``p <= 27``: ``G`` units, the first being the tag followed by group 0
+  (up to 37 bits), then groups 1 to ``G - 1``.
+- ``p > 27``: ``G + 1`` units, the tag alone (5 bits), then groups 0 to
+  ``G - 1``.
+
+*Packer.* The packer holds ``p`` bits (0 to 32) that have not left yet. In a
+step with a unit of ``n`` bits, the unit is placed above the held bits, so the
+packer has ``p + n`` bits. If that is 32 or more, the low 32 bits leave as one
+word and ``p + n - 32`` bits stay. Otherwise all ``p + n`` bits stay. The rule
+for the tag keeps ``p + n`` at 64 or less. A flush step sends the held bits,
+padded with zeros, as one word and leaves the packer empty. A step that leaves
+the packer empty after the zone's last unit needs no flush step.
+
+*Stream words.* A word that leaves the packer in cycle ``t`` is written into
+the stream FIFO at the end of cycle ``t``. The zone's last word carries *last*.
+The header is written together with the zone's first code word, ahead of it and
+in the same cycle, and carries *first*. A zone's packet therefore enters the
+FIFO only when its data are coded.
+
+Stream FIFOs and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a stream FIFO of 16 words of 34 bits (data, first, last) beside
+its SRAMs. The scheduler, by the link port on the east edge, has a prefetch
+buffer of 4 words for each lane. Words move from FIFO to prefetch buffer under
+credits of their own:
+
+- The FIFO side holds a transfer credit count, 4 after reset. In cycle ``t`` it
+  may use the count plus a credit returned in that cycle. It sends the FIFO's
+  head if the FIFO is not empty and a credit is available, and the credit is
+  used.
+- A word sent in cycle ``t`` is registered at the FIFO side, crosses to the
+  prefetch buffer in cycle ``t + 1`` and is in the prefetch buffer from cycle
+  ``t + 2``.
+- A word that the scheduler takes from a prefetch buffer in cycle ``t`` returns
+  a transfer credit to that lane in cycle ``t + 1``.
+
+The scheduler serves the lanes in the fixed order 0, 1, 2, 3, one packet per
+turn, so packets leave in zone order 0, 4, 8, 12, 1, 5, 9, 13, 2 and so on. It
+never skips a lane. In cycle ``t`` the credits available are the credit count
+plus a credit returned by the port in that cycle (a ``link_credit`` pulse in
+cycle ``t - 1``). The scheduler grants a word in cycle ``t`` when:
+
+- at least one credit is available,
+- the prefetch buffer of the lane in turn holds a word, and
+- a packet of that lane is under way, or the word at its head is a header.
+
+A granted word is on ``link_data`` with ``link_valid`` in cycle ``t + 1``, with
+``link_sop`` on the header and ``link_eop`` on the last word. When no word is
+granted, ``link_valid``, ``link_sop``, ``link_eop`` and ``link_data`` are 0 in
+the next cycle. A grant uses one credit. After the end of a packet the next lane
+is in turn, and its header can be granted in the next cycle.
+
+The credit count is 8 after reset. A return that would raise the available
+credits above 8 with no grant in that cycle is dropped. It sets
+STATUS.CREDIT_ERROR in the next cycle, except before the first word after a core
+reset, so that credits that the packetizer still owes from before the reset are
+dropped without an error.
+
+A credit pulse in cycle ``c`` can therefore fund a word on the link in cycle
+``c + 2``.
+
+The link is idle inside a packet only while the compressor codes a zone more
+slowly than the link takes it, since a zone's code leaves the SRAM at one word
+of bins per cycle and no buffer here holds a whole packet. The testbench counts
+these cycles.
+
+Drain bound
+~~~~~~~~~~~
+
+A frame set holds at most 16 packets of ``1 + ceil(NB * (5 + 16 * B) / 32)``
+words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - Words per packet
+     - Words per set
+     - Margin to 2,200 cycles
+   * - 8
+     - 134
+     - 2,144
+     - 56
+   * - 16
+     - 132
+     - 2,112
+     - 88
+   * - 32
+     - 131
+     - 2,096
+     - 104
+
+In RAW mode each compressor produces one word per cycle once its first block is
+coded. The three block slots are needed for that rate. Worked through the rules
+above with two slots, the three-cycle read latency stalls the reader at every
+second block, so two blocks take 18 cycles instead of 16. A RAW zone at 16 bins
+then takes about 146 link cycles and the set about 2,340. The margin covers the start of the drain (frame sync pipeline, four
+cycles to the first read, read latency, the first block, FIFO, transfer and link
+register, together about 25 cycles) and the packet changes, since the next
+lane's header is normally in its prefetch buffer when the previous packet ends.
+Drain cycles are counted from the frame sync to the last end of packet of the
+set, over the cycles in which at least one credit is held. The testbench
+measures them in RAW mode with each credit returned two cycles after its word.
+
+Configuration and read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the ``pclk`` domain. MODE (and the clear bits of a STATUS
+write) cross to the core as one held bus qualified by a toggle handshake. Reads
+of core values (STATUS and the counters) request a snapshot over a second
+handshake and hold ``apb_ready`` low until it arrives. The exact structure is
+part of the port timing:
+
+.. list-table:: Crossing registers
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Function
+   * - ``cfg_bus``, ``cfg_req``
+     - pclk
+     - held configuration (ENABLE, RAW, two clear bits) and its toggle
+   * - ``cfg_pending``
+     - pclk
+     - a transfer is due; 1 after an APB reset and while the core is in reset
+   * - ``cfg_req_sync`` (2 flops), ``cfg_ack``
+     - clk
+     - synchronizer and toggle of the core side
+   * - ``cfg_ack_sync`` (3 flops)
+     - pclk
+     - acknowledge synchronizer
+   * - ``snap_req``
+     - pclk
+     - snapshot request toggle
+   * - ``snap_req_sync`` (2 flops), ``snap_ack``, ``snapshot``
+     - clk
+     - synchronizer, toggle and held snapshot of STATUS and the counters
+   * - ``snap_ack_sync`` (3 flops)
+     - pclk
+     - acknowledge synchronizer
+   * - ``core_reset_sync`` (2 flops)
+     - pclk
+     - ``rst_n`` seen in pclk; both flops 0 after an APB reset
+   * - ``apb_reset_sync`` (2 flops)
+     - clk
+     - ``presetn`` seen in clk; both flops 0 after a core reset
+
+The APB side starts a configuration transfer in a cycle in which ``cfg_pending``
+is set, the core is not in reset as ``core_reset_sync`` shows, and
+``cfg_ack_sync`` equals ``cfg_req``. It loads ``cfg_bus`` with MODE and the
+pending clear bits, toggles ``cfg_req`` and clears ``cfg_pending`` and the
+clear bits. A MODE write or a STATUS write sets ``cfg_pending``. In every cycle
+in which ``cfg_req_sync`` differs from ``cfg_ack``, the core loads its copy of
+ENABLE and RAW from ``cfg_bus``, clears the STATUS bits that the bus names, and
+copies ``cfg_req_sync`` into ``cfg_ack``. A sticky bit that is set in the same
+cycle stays set.
+
+A snapshot read toggles ``snap_req``. In every cycle in which ``snap_req_sync``
+differs from ``snap_ack``, the core loads ``snapshot`` with STATUS and the
+counters and copies ``snap_req_sync`` into ``snap_ack``. The APB side completes
+the read in the cycle after ``snap_ack_sync`` equals ``snap_req``.
+
+The acknowledge synchronizers have one flop more than ``core_reset_sync``. A
+core reset clears ``cfg_ack`` and ``snap_ack`` at once, and this cannot reach
+the APB side before the reset itself does. A read that sees the core reset and
+the acknowledge in the same cycle ends with ``apb_slverr``, because the reset
+takes priority.
+
+Resets
+~~~~~~
+
+Each domain has its own reset synchronizer, with asynchronous assertion and a
+two-flop release. ``test_mode`` bypasses both, so that the tester controls the
+resets directly. If ``rst_n`` is high at the end of cycle ``k`` and was low
+before, cycle ``k + 2`` is the first cycle out of reset (cycle 0 above).
+
+Each reset reaches the other domain only through a two-flop synchronizer, for
+assertion as well as release, so no flop of one domain is reset asynchronously
+by the other domain's reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it resets
+     - What the other domain does
+   * - ``rst_n``
+     - 4 pclk cycles and 4 clk cycles (80 ns at the nominal clocks)
+     - the whole core: SRAM contents are then zero-filled, the frame
+       controller, counters, STATUS, the core's configuration copy, the
+       compressors, FIFOs, scheduler and credits (8)
+     - While ``core_reset_sync`` shows the reset, the APB side holds
+       ``cfg_req``, ``snap_req`` and both acknowledge synchronizers at 0,
+       sets ``cfg_pending`` and ends a waiting read with ``apb_slverr``.
+       Accesses to core registers complete at once with ``apb_slverr``.
+       MODE keeps its value and is sent again when the core leaves reset.
+   * - ``presetn``
+     - 4 pclk cycles and 4 clk cycles (80 ns at the nominal clocks)
+     - MODE (to 0), the APB state, both request toggles, ``cfg_pending`` (to 1)
+     - While ``apb_reset_sync`` shows the reset, the core holds ``cfg_ack``,
+       ``snap_ack`` and both request synchronizers at 0. The core's
+       configuration copy and the snapshot keep their values until the next
+       transfer, which carries MODE = 0.
+
+After either reset the core's copy of the configuration equals MODE again
+within 8 pclk cycles of the later release. No port accepts a transfer while the
+logic behind it is in reset: events and credit pulses are dropped during a core
+reset, and ``apb_ready`` stays low during an APB reset. Note that a core reset
+drops the packet under way. The packetizer must return every credit that it
+still owes before the block sends its first word after the reset (those are
+dropped without an error), and must drop an unfinished packet at the next start
+of packet.
+
+Structure
+---------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Clock
+   * - Intake: port register, two transport registers
+     - ``hdma_intake``
+     - 4
+     - clk
+   * - Accumulator: read, forward, increment, write
+     - ``hdma_accumulator``
+     - 4
+     - clk
+   * - SRAM wrapper
+     - ``hdma_sram``
+     - 8
+     - clk
+   * - Lane: intake, accumulator, bank steering, compressor, FIFO
+     - ``hdma_lane``
+     - 4
+     - clk
+   * - Compressor: reader, block slots, coder, packer
+     - ``hdma_compressor``, ``hdma_coder``, ``hdma_packer``
+     - 4
+     - clk
+   * - Stream FIFO and transfer sender
+     - ``hdma_stream_fifo``
+     - 4
+     - clk
+   * - Frame controller: zero-fill, swap, drain, counters
+     - ``hdma_frame_ctrl``
+     - 1
+     - clk
+   * - Scheduler: prefetch buffers, credits, link registers
+     - ``hdma_scheduler``, ``hdma_prefetch``
+     - 1
+     - clk
+   * - Core side of the crossings, STATUS and snapshot
+     - ``hdma_core_regs``
+     - 1
+     - clk
+   * - APB registers and handshakes
+     - ``hdma_apb_regs``
+     - 1
+     - pclk
+   * - Reset synchronizer, two-flop synchronizer, clock gate
+     - ``hdma_reset_sync``, ``hdma_sync``, ``hdma_clock_gate``
+     - several
+     - both
+
+The instance names that the layout scripts query are ``u_lane0`` to
+``u_lane3`` at the top, ``u_bank0`` and ``u_bank1`` (``hdma_sram``) in each
+lane, and ``u_macro`` (``RM_IHPSG13_2P_512x32_c2_bm_bist``) in each wrapper.
+
+Accumulator pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The intake registers an event at the north edge and carries it over two
+transport registers to its lane, so the event of cycle ``c`` is in stage A1 in
+cycle ``c + 3``. Frame sync takes the same number of stages, and the frame
+controller's decision of cycle ``f + 2`` is registered with the bank bit, so an
+event in the cycle of a frame sync counts in the new frame.
+
+In A1 the word address ``{zone, bin[7:1]}`` drives port A of the accumulating
+SRAM. In A2 the SRAM returns the word about 6.6 ns after the edge at the slow
+corner, and it is captured in that SRAM's read register with no logic in front.
+In A3 the half selected by ``bin[0]`` is incremented with saturation and written
+through port B with the bit mask of that half, at the end of A3. A3 also keeps
+the whole 32-bit word that it wrote.
+
+The event two ahead writes at the same edge as this event's read, which the
+SRAM does not resolve for any bit of the word, and the event one ahead writes
+one edge later. The match is therefore on the word (bank, zone, ``bin[7:1]``),
+and a matching A3 takes the whole word from the newer of those two writes. A
+read whose word is written at the same edge is not issued, so no access ever
+collides, and the SRAM wrapper asserts that no read and write meet on one
+address at one edge. The match is computed in A2 from registered addresses, so
+the loop inside one cycle is a 32-bit multiplexer, a 16-bit incrementer and the
+saturation. Each event carries its bank bit, so writes after a swap land in the
+old bank.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table:: Slow corner, 8.333 ns
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - 6.74 ns access with 5% derate is 7.08 ns. With 0.25 ns uncertainty and
+       0.1 ns setup, 0.9 ns is left. The read register sits at the DOUT pins,
+       and the SRAM clock pins are scheduled 0.3 ns ahead of the register mean.
+   * - SRAM inputs
+     - Setup has about 5 ns to spare. DIN and BM hold is up to 1.03 ns at slow
+       and 0.40 ns at fast, so address, mask and control are buffered for hold.
+   * - Same-word forward (one cycle)
+     - 32-bit multiplexer, 16-bit increment, saturation, about 3 ns
+   * - Packer pointer (one cycle)
+     - 6-bit add and compare, shifter select fanout, about 4 ns
+   * - Credit and grant (one cycle)
+     - local at the east edge, about 2 ns
+   * - Ports
+     - inputs go straight into port registers beside their pins, and outputs
+       leave from registers beside their pins
+
+Clocking
+--------
+
+``clk`` enters on the north edge just east of the SRAMs. A placed trunk of
+large buffers about 500 um apart runs down the channel east of the SRAM rows,
+with one tap for each lane band, and the SRAM branches leave from the band
+taps. This keeps insertion delay near 2.2 ns against the 2.7 ns limit, where a
+stock tree from the middle of the north edge would need about 3.1 ns. Skew is
+at most 0.6 ns over every ``clk`` sink, SRAM clock pins included, and the tree
+keeps to the fanout limit of 8.
+
+``pclk`` clocks only the APB registers and handshakes in the south-east corner.
+In scan shift the tester drives ``clk`` and ``pclk`` from one 25 MHz source, in
+phase, so the shift constraints time them together.
+
+Unit clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit high in
+the tree: each lane's accumulator pipeline, each compressor, each FIFO and the
+scheduler. Synthesis adds register-level gates below them, so that at least 90%
+of flops are gated. The SRAM clocks are gated while their bank is idle.
+
+Floorplan
+---------
+
+The core is sized from the projected final cell area, since scan mapping, the
+clock tree, hold buffers and repair add about 18% to the area of the
+scan-mapped netlist. The core area is
+``(1,205,200 um2 of SRAM + 1.18 x scan-mapped cell area) / 0.54``, in a 1.5:1
+rectangle, about 2,400 by 1,600 um.
+
+Each lane is a horizontal band, lane 0 at the north. Its two SRAMs sit side by
+side against the west edge, in R0, with their pins facing south onto a strip
+that holds the read registers, the accumulator, the bank steering and the hold
+buffers. East of its SRAMs the band holds the lane's compressor and stream FIFO.
+The scheduler, the prefetch buffers and the link port registers sit along the
+east edge in the middle bands, beside the link pins. The APB registers, reset
+synchronizers and test control sit in the south-east corner beside the APB
+pins. Room is left near the scheduler and the APB registers for a late change.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - ``ev_valid``, ``ev_zone``, ``ev_bin``, ``frame_sync`` east of the SRAMs,
+       ``clk`` just east of the SRAMs
+   * - East
+     - ``link_data``, ``link_valid``, ``link_sop``, ``link_eop``,
+       ``link_credit``, in the middle bands
+   * - South
+     - APB, ``pclk``, ``presetn``, ``rst_n``, scan and test ports
+   * - West
+     - none
+
+Power and test
+--------------
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. Metal5 straps cross each SRAM's Metal4 supply pins. The block's supply
+pins are on TopMetal1, and nothing is drawn on TopMetal2, which belongs to the
+chip. Signals route on Metal1 to Metal5. Static IR drop stays within 3% on each
+rail.
+
+Full scan uses eight chains of equal length within 1%, stitched by placement.
+The ``pclk`` flops head chain 7, which continues into ``clk`` flops through a
+lockup latch. In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Idle means no events and no drain. Idle standard-cell power must be at most
+15% of the power under the sustained workload, with at least 90% of flops
+behind clock gates.
