@@ -94,13 +94,15 @@ Findings on later changes
      - Fix
      - Covered by
    * - R8
-     - RAW frame set at 16 bins with a double block buffer. A word read in
-       cycle r is in its slot in r+3, and a slot is free only after its
-       block's last coder step. Block j+2 can then start to load only when
-       block j is coded, so two blocks take 18 cycles for 16 words. A zone
-       takes about 146 link cycles and the set about 2,340 against 2,200.
-     - high
-     - Three block slots per compressor.
+     - RAW frame set with a double block buffer. A word read in cycle r is in
+       its slot in r+3, and a slot is free only after its block's last coder
+       step, so block j+2 starts to load only when block j is coded and two
+       blocks take 18 cycles for 16 words. The 20 words buffered for each lane
+       hide most of the stall, but RAW packets then have idle cycles inside
+       them and the drain margin shrinks.
+     - low
+     - Three block slots per compressor, so that a RAW packet leaves at one
+       word per cycle once started.
      - model drain check, testbench run ``workload``
    * - R9
      - ENABLE is 0 after the zero-fill and the TDCs send 1,000 hits to one

@@ -210,7 +210,7 @@ registered, so it rises in the following cycle at the earliest.
      - ``s + 1``
      - the clear bits travel with the next configuration transfer
    * - STATUS or counter read
-     - after the snapshot handshake, about 6 pclk cycles
+     - ``s + 5`` or ``s + 6``, by the phase of ``clk`` against ``pclk``
      - the values of the core in the cycle the snapshot was taken
    * - core register while the core is in reset
      - ``s + 1``

@@ -83,12 +83,16 @@ Frames are numbered from 0 after a core reset, and each frame takes the next
 number when it opens. FRAME_COUNT reads the number of frames opened. A drain
 sends the frame's histograms with MODE.RAW as it was in cycle ``d``.
 
+The rows of the table are taken from the top, so a frame sync while a drain is
+busy is refused even when no frame is open. A ``frame_sync`` held high for
+several cycles is one frame sync in each of them.
+
 A drain is busy from cycle ``d + 1``. The compressors may read the drained bank
 from cycle ``d + 4``, so the last events of the old frame (the event of cycle
 ``f - 1`` is written at the end of cycle ``d + 2``) have landed. The drain ends
-when the scheduler sends the sixteenth end of packet of the set in cycle ``e``.
-The drain is no longer busy from cycle ``e + 2``, and DRAIN_COUNT counts one in
-the same cycle.
+in the cycle ``e`` in which the sixteenth end of packet of the set is on the
+link (it was granted in cycle ``e - 1``). The drain is no longer busy from
+cycle ``e + 2``, and DRAIN_COUNT counts one in the same cycle.
 
 The sequencer spaces frame syncs at least 2,500 cycles apart, and a set drains
 in at most 2,200 link cycles (see `Drain bound`_), so a refused frame sync
@@ -273,16 +277,42 @@ words:
      - 104
 
 In RAW mode each compressor produces one word per cycle once its first block is
-coded. The three block slots are needed for that rate. Worked through the rules
-above with two slots, the three-cycle read latency stalls the reader at every
-second block, so two blocks take 18 cycles instead of 16. A RAW zone at 16 bins
-then takes about 146 link cycles and the set about 2,340. The margin covers the start of the drain (frame sync pipeline, four
-cycles to the first read, read latency, the first block, FIFO, transfer and link
-register, together about 25 cycles) and the packet changes, since the next
-lane's header is normally in its prefetch buffer when the previous packet ends.
-Drain cycles are counted from the frame sync to the last end of packet of the
-set, over the cycles in which at least one credit is held. The testbench
-measures them in RAW mode with each credit returned two cycles after its word.
+coded, so a RAW packet leaves with no idle cycle once it has started. This rate
+needs three block slots. With two, the three-cycle read latency stalls the
+reader at every second block, so two blocks take 18 cycles instead of 16, and
+only the 20 words buffered for each lane (16 in the FIFO, 4 in the prefetch
+buffer) keep most of that stall off the link.
+
+The margin covers the start of the drain and the packet changes. By the rules
+above the first header of a RAW set is on the link in cycle ``f + B/2 + 12``,
+and the next lane's header is normally in its prefetch buffer when the
+previous packet ends, so a packet change costs no cycle.
+
+Drain cycles are the cycles ``f + 1`` to ``e`` in which at least one credit is
+available (the count or a credit in the port register), so they equal
+``e - f`` when the link is never starved. The testbench measures them in RAW
+mode with each credit returned two cycles after its word. The reference
+model's drain check (``make model-check``) gives these figures:
+
+.. list-table:: Drain cycles of the reference model, credits returned after 2 cycles
+   :header-rows: 1
+
+   * - Frame set
+     - B = 8
+     - B = 16
+     - B = 32
+   * - RAW
+     - 2,159
+     - 2,131
+     - 2,123
+   * - width-16 blocks between empty blocks
+     - 1,723
+     - 1,654
+     - 1,606
+   * - mixed empty, sparse and full blocks
+     - 555
+     - 534
+     - 553
 
 Configuration and read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,16 +352,20 @@ part of the port timing:
      - acknowledge synchronizer
    * - ``core_reset_sync`` (2 flops)
      - pclk
-     - ``rst_n`` seen in pclk; both flops 0 after an APB reset
+     - the core's synchronized reset seen in pclk; both flops 0 after an APB
+       reset
    * - ``apb_reset_sync`` (2 flops)
      - clk
-     - ``presetn`` seen in clk; both flops 0 after a core reset
+     - the APB domain's synchronized reset seen in clk; both flops 0 after a
+       core reset
 
 The APB side starts a configuration transfer in a cycle in which ``cfg_pending``
 is set, the core is not in reset as ``core_reset_sync`` shows, and
 ``cfg_ack_sync`` equals ``cfg_req``. It loads ``cfg_bus`` with MODE and the
 pending clear bits, toggles ``cfg_req`` and clears ``cfg_pending`` and the
-clear bits. A MODE write or a STATUS write sets ``cfg_pending``. In every cycle
+clear bits. A MODE write or a STATUS write sets ``cfg_pending``. A write in the
+cycle in which a transfer starts sets ``cfg_pending`` again, so its value
+follows in a transfer of its own. In every cycle
 in which ``cfg_req_sync`` differs from ``cfg_ack``, the core loads its copy of
 ENABLE and RAW from ``cfg_bus``, clears the STATUS bits that the bus names, and
 copies ``cfg_req_sync`` into ``cfg_ack``. A sticky bit that is set in the same
@@ -341,6 +375,10 @@ A snapshot read toggles ``snap_req``. In every cycle in which ``snap_req_sync``
 differs from ``snap_ack``, the core loads ``snapshot`` with STATUS and the
 counters and copies ``snap_req_sync`` into ``snap_ack``. The APB side completes
 the read in the cycle after ``snap_ack_sync`` equals ``snap_req``.
+
+``cfg_bus`` and ``snapshot`` have no reset, so that a reset of one domain never
+changes a value that the other domain may be loading. Each is loaded before it
+is first used.
 
 The acknowledge synchronizers have one flop more than ``core_reset_sync``. A
 core reset clears ``cfg_ack`` and ``snap_ack`` at once, and this cannot reach
