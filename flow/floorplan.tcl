@@ -1,0 +1,106 @@
+# Floorplan
+
+source flow/common.tcl
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $::env(LAYOUT_NETLIST)
+link_design hdma
+read_constraints
+check_constraints
+
+# Sum the SRAM area and the cell area with every flop in its scan form
+set block [ord::get_db_block]
+set db [ord::get_db]
+set sram_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the core for the final utilization
+# The core holds the SRAMs and the scan-mapped cells grown by the tree and repair,
+# at the target utilization, in a rectangle 1.5 times as wide as high.
+set core_area [expr {($sram_area + $cell_area_growth * $cell_area) / $target_utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+puts [format "Floorplan: SRAM area %.0f um2, scan-mapped cell area %.0f um2" $sram_area $cell_area]
+puts [format "Floorplan: core %.2f x %.2f um for %.0f um2" $core_width $core_height $core_area]
+
+# Make die, core and rows
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# Make routing tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+
+# Place the SRAMs in lane bands
+# Lane 0 is the north band. Each lane's two banks sit side by side against the
+# west edge in R0, so their pins face south onto the lane's logic strip.
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set band_height [expr {$core_height / $lane_count}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {u_lane(\d+)\W+u_bank(\d+)\W+u_macro$} [$inst getName] -> lane bank]} {
+        utl::error FLW 10 "[$inst getName] is no lane SRAM"
+    }
+    set sram_width [microns [[$inst getMaster] getWidth]]
+    set sram_height [microns [[$inst getMaster] getHeight]]
+    set band_top [expr {$core_top - $lane * $band_height}]
+    set rows_below [expr {floor(($band_top - $sram_height - $core_bottom) / $row_height)}]
+    set y [expr {$core_bottom + $rows_below * $row_height}]
+    set bank_step [expr {ceil(($sram_width + $bank_gap) / $site_width) * $site_width}]
+    set x [expr {$core_left + $bank * $bank_step}]
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend macros $inst
+    puts [format "Floorplan: %s at %.2f %.2f" [$inst getName] $x $y]
+}
+
+# Keep cells out of the halos
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Block the channel between the two banks of a lane
+# Only buffers may land there, so that the channel stays free for the grid.
+foreach inst $macros {
+    if {![regexp {u_bank1\W+u_macro$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set gap_right [$box xMin]
+    set gap_left [expr {$gap_right - [dbu $bank_gap]}]
+    set channel [odb::dbBlockage_create $block $gap_left [$box yMin] $gap_right [$box yMax]]
+    $channel setSoft
+}
+
+# Leave room beside the scheduler for the late change
+set spare_right [expr {$core_left + $core_width - 60.0}]
+set spare_top [expr {$core_bottom + 0.5 * $core_height - 40.0}]
+set spare [odb::dbBlockage_create $block \
+    [dbu [expr {$spare_right - $spare_box_size}]] [dbu [expr {$spare_top - $spare_box_size}]] \
+    [dbu $spare_right] [dbu $spare_top]]
+$spare setMaxDensity $spare_box_density
+
+check_macros
+save_stage 1_floorplan

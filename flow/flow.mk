@@ -1,0 +1,145 @@
+# Synthesis and layout through detailed placement
+
+include tools/tools.mk
+
+FLOW_BUILD ?= build/flow
+SYNTH_DIR := $(FLOW_BUILD)/synth
+LAYOUT_DIR := $(FLOW_BUILD)/layout
+UNITS_DIR := $(FLOW_BUILD)/units
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+OPENROAD ?= openroad -exit -no_init -threads 4
+STD_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+FLOW_SDC := constraints/hdma_func.sdc constraints/hdma_shift.sdc constraints/hdma_common.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+FLOW_CASES := $(wildcard tests/cases/flow_*.tcl tests/cases/flow_*.sdc)
+
+.PHONY: synth synth-units floorplan place loops check-floorplan eqcheck early layout-image
+
+# Synthesize the netlist
+synth: $(SYNTH_DIR)/hdma.v
+
+$(SYNTH_DIR)/hdma.v: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
+	@mkdir -p $(SYNTH_DIR)
+	@echo "Synthesis: $(words $(RTL_FILES)) files into $@"
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
+	    $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.txt
+
+# Count cells by unit at three block sizes
+synth-units:
+	@for bins in 8 16 32; do \
+	    echo "Synthesis: BLOCK_BINS=$$bins, flat and by unit"; \
+	    mkdir -p $(UNITS_DIR)/bins$$bins/flat $(UNITS_DIR)/bins$$bins/units; \
+	    SYNTH_OUT=$(UNITS_DIR)/bins$$bins/flat SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
+	        SYNTH_PARAMETERS="BLOCK_BINS=$$bins" $(SYNTHESIS) > $(UNITS_DIR)/bins$$bins/flat/synth.log 2>&1 || exit 1; \
+	    SYNTH_OUT=$(UNITS_DIR)/bins$$bins/units SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
+	        SYNTH_PARAMETERS="BLOCK_BINS=$$bins" SYNTH_KEEP_UNITS=1 $(SYNTHESIS) > $(UNITS_DIR)/bins$$bins/units/synth.log 2>&1 || exit 1; \
+	    grep -h "^cells\|^registers\|^area\|^worst slack" $(UNITS_DIR)/bins$$bins/flat/results.txt; \
+	    UNIT_LIBERTY=$(STD_LIBERTY) $(UNIT_CELLS) $(UNITS_DIR)/bins$$bins/units/hdma.v hdma \
+	        | tee $(UNITS_DIR)/bins$$bins/units.txt; \
+	done
+
+# Run a layout stage from the database of the one before
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "Layout: $(1)"
+	@LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/hdma.v \
+	    $(LAYOUT) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@grep -h "^Floorplan: core\|^Scan: \|^Pins: \|^Supplies: \|^Macros: \|^Constraints: \|^worst slack\|^wns\|^tns\|^Design area" $(LAYOUT_DIR)/$(1).log || true
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/hdma.v flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_scan_replace.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON)
+	$(call run_stage,2_scan_replace,scan_replace)
+
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_scan_replace.odb flow/pins.tcl $(FLOW_COMMON)
+	$(call run_stage,3_pins,pins)
+
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,4_pdn,pdn)
+
+$(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call run_stage,5_global_place,global_place)
+
+$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call run_stage,6_scan_stitch,scan_stitch)
+
+$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call run_stage,7_detail_place,detail_place)
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail_place.odb
+
+floorplan: $(LAYOUT_DIR)/4_pdn.odb
+
+place: $(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/modes.done
+
+# Read both modes' constraints on the placed design
+$(LAYOUT_DIR)/modes.done: $(LAYOUT_DIR)/7_detail_place.odb flow/check_mode.tcl $(FLOW_COMMON)
+	@for mode in func shift; do \
+	    echo "Layout: constraints of $$mode"; \
+	    LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_SDC=constraints/hdma_$$mode.sdc \
+	        $(LAYOUT) flow/check_mode.tcl > $(LAYOUT_DIR)/check_$$mode.log 2>&1 \
+	        || { tail -n 30 $(LAYOUT_DIR)/check_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+# Report the one-cycle loops on the placed design
+loops: $(LAYOUT_DIR)/7_detail_place.odb flow/report_loops.tcl
+	@LAYOUT_BUILD=$(LAYOUT_DIR) $(LAYOUT) flow/report_loops.tcl > $(LAYOUT_DIR)/loops.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/loops.log; exit 1; }
+	@grep -h "^Loops: " $(LAYOUT_DIR)/loops.log
+
+# Check floorplan and scan targets, then see each bad case fail
+# The flow_ cases hold the placed design's own checks to the same test.
+check-floorplan: $(PLACED_DEF) $(LAYOUT_DIR)/7_detail_place.odb
+	@CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -v "^\[INFO ODB\|^\[WARNING ODB" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+	@for case in $(FLOORPLAN_CASES); do \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    CHECK_CASE=$$case CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/$$(basename $$case .tcl).log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$expected:" $(LAYOUT_DIR)/$$(basename $$case .tcl).log; then \
+	        echo "Case $$case: fails $$expected as it should"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, $$expected expected to fail)"; exit 1; \
+	    fi; \
+	done
+	@for case in $(FLOW_CASES); do \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    log=$(LAYOUT_DIR)/$$(basename $$case | tr . _).log; \
+	    case $$case in \
+	        *.sdc) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_SDC=$$case $(LAYOUT) flow/check_mode.tcl > $$log 2>&1 ;; \
+	        *) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_CASE=$$case $(LAYOUT) flow/check_mode.tcl > $$log 2>&1 ;; \
+	    esac; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "ERROR $$expected" $$log; then \
+	        echo "Case $$case: stops the flow with $$expected as it should"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, $$expected expected)"; exit 1; \
+	    fi; \
+	done
+
+# Prove the placed netlist equal to the RTL, scan held off
+eqcheck: $(PLACED_NETLIST) $(SYNTH_DIR)/hdma.v tools/eqcheck.tcl
+	@EQ_WORK=$(FLOW_BUILD) EQ_FILES="$(RTL_FILES)" EQ_NETLIST=layout/7_detail_place.v EQ_HINTS=synth/hints \
+	    $(EQUIVALENCE)
+
+# Judge constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/hdma.toml --early $(PLACED_DEF)
+
+# Draw the placed design
+layout-image: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/image.log; exit 1; }
+	@echo "Image: $@"

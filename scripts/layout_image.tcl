@@ -1,0 +1,16 @@
+# Layout picture
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(IMAGE_DEF)
+
+# Draw the whole die
+file delete $::env(IMAGE_PNG)
+save_image -width 1600 $::env(IMAGE_PNG)
+if {![file exists $::env(IMAGE_PNG)]} {
+    puts "Image: no picture written"
+    exit 1
+}
+puts "Image: wrote $::env(IMAGE_PNG)"

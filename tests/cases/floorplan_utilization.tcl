@@ -1,0 +1,4 @@
+# Target utilization tightened below what the placed design uses
+# expect: utilization
+
+set target_utilization 0.45
