@@ -758,10 +758,6 @@ module hdma_model #(
       cfg_raw <= 1'b0;
       status_overrun <= 1'b0;
       status_credit_error <= 1'b0;
-      snapshot_status <= '0;
-      snapshot_frame_count <= '0;
-      snapshot_drain_count <= '0;
-      snapshot_overrun_count <= '0;
     end else begin : core_registers
       logic clear_overrun;
       logic clear_credit_error;
@@ -791,10 +787,6 @@ module hdma_model #(
 
         // Snapshot
         if (snap_req_sync[1] != snap_ack) begin
-          snapshot_status <= status;
-          snapshot_frame_count <= frame_count;
-          snapshot_drain_count <= drain_count;
-          snapshot_overrun_count <= overrun_count;
           snap_ack <= snap_req_sync[1];
         end
       end
@@ -802,6 +794,18 @@ module hdma_model #(
       // Sticky bits, a set wins over a clear
       status_overrun <= (status_overrun && !clear_overrun) || sync_refused;
       status_credit_error <= (status_credit_error && !clear_credit_error) || credit_error_set;
+    end
+  end
+
+  // Load the snapshot on its handshake alone
+  // It has no reset, so a core reset leaves the last snapshot for a read that
+  // completes before the APB side sees the reset.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && apb_reset_sync[1] && snap_req_sync[1] != snap_ack) begin
+      snapshot_status <= status;
+      snapshot_frame_count <= frame_count;
+      snapshot_drain_count <= drain_count;
+      snapshot_overrun_count <= overrun_count;
     end
   end
 
