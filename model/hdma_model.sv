@@ -1,7 +1,7 @@
 // Queluz-HDMA reference model
 
 module hdma_model #(
-  parameter int BLOCK_BINS = 16
+  parameter int BLOCK_BINS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

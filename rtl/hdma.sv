@@ -1,6 +1,6 @@
 // Histogram readout scheduler and DMA
 module hdma #(
-  parameter int BLOCK_BINS = 16
+  parameter int BLOCK_BINS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

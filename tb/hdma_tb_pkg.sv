@@ -154,4 +154,25 @@ package hdma_tb_pkg;
     return "";
   endfunction
 
+  // Mark the stream offsets that a block tag can meet within one zone
+  // Each block of width w moves the offset by 5 + w * block_bins bits and a run
+  // tag by 5, so at 32 bins only a few offsets above 27 can occur at all.
+  function automatic void reachable_tag_offsets(input int block_bins, output bit reach[32]);
+    int blocks = BINS / block_bins;
+    bit state [][32];
+    state = new[blocks + 1];
+    foreach (reach[p]) reach[p] = 1'b0;
+    state[0][0] = 1'b1;
+    for (int block = 0; block < blocks; block++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (!state[block][p]) continue;
+        reach[p] = 1'b1;
+        for (int width = 1; width <= 16; width++)
+          state[block + 1][(p + 5 + width * block_bins) % 32] = 1'b1;
+        for (int run = 1; run <= 15 && block + run < blocks; run++)
+          state[block + run][(p + 5) % 32] = 1'b1;
+      end
+    end
+  endfunction
+
 endpackage

@@ -122,6 +122,7 @@
   task automatic test_packer();
     int unsigned counts [BINS];
     int widths [$];
+    bit reachable [32];
     watchdog_cycles = 30000;
     report_drain_figure = 1'b1;
     start_bench();
@@ -149,8 +150,15 @@
 
     $display("[%0d] packer pointer before a tag: 27:%0d 28:%0d 29:%0d 30:%0d 31:%0d 32:%0d", cycle,
              pointer_seen[27], pointer_seen[28], pointer_seen[29], pointer_seen[30], pointer_seen[31], pointer_seen[32]);
-    for (int p = 28; p <= 31; p++)
-      if (pointer_seen[p] == 0) fail($sformatf("no tag met a packer pointer of %0d", p));
+    reachable_tag_offsets((info_bins == 0) ? 16 : info_bins, reachable);
+    for (int p = 28; p <= 31; p++) begin
+      if (!reachable[p])
+        $display("[%0d] a packer pointer of %0d before a tag cannot occur at %0d bins per block", cycle, p, info_bins);
+      else if (pointer_seen[p] == 0)
+        fail($sformatf("no tag met a packer pointer of %0d", p));
+    end
+    if (!(reachable[28] | reachable[29] | reachable[30] | reachable[31]))
+      fail("no packer pointer above 27 can occur before a tag, so the tag-alone rule is not exercised");
     finish_bench();
   endtask
 
