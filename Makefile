@@ -1,0 +1,31 @@
+# Queluz-HDMA build and checks
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/hdma.toml
+SIGNOFF_BUILD := build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all test function model-check picture
+
+all: place
+
+# Testbench, coverage of the lock and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/function
+
+# Drain bound of the reference model
+model-check:
+	model/run_drain_check.sh
+
+# Every check that a landing must pass
+test: function model-check place check-floorplan loops eqcheck early
+
+# Small picture of the placed design for runs/ and the README
+PICTURE ?= runs/placed.png
+
+picture: $(PLACED_DEF) scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(LAYOUT_DIR)/placed_small.png IMAGE_WIDTH=800 \
+	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@convert $(LAYOUT_DIR)/placed_small.png -colors 64 $(PICTURE)
+	@echo "Picture: $(PICTURE)"

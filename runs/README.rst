@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is a run that decided something. The figures come from the build
+that the commit gives, with ``make`` targets named in each record. Timing is
+at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps setup
+uncertainty, with ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - r01
+     - 5643a12
+     - synthesis at 8, 16 and 32 bins
+     - -0.50 (estimate, 32 bins)
+     - -7.01
+     - not run
+     - not run
+     - not run
+     - 19,392 / 22,772 / 29,359
+     - not placed
+     - `r01_first_synthesis.rst <r01_first_synthesis.rst>`_
+   * - r02
+     - 45f0ea7
+     - detailed placement
+     - 0.00 (worst +0.24)
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 38,594 placed instances
+     - 51.5%
+     - `r02_trial_placement.rst <r02_trial_placement.rst>`_
