@@ -286,6 +286,10 @@ Where requests meet
      - completes normally; MODE is sent to the core after the reset
    * - APB transfer during an APB reset
      - not accepted; ``apb_ready`` stays low
+   * - Core register access in the first pclk cycles after an APB reset
+     - completes with ``apb_slverr`` until ``core_reset_sync`` has seen the
+       core out of reset again, two or three pclk cycles after the APB side
+       leaves reset
    * - ``link_credit`` with 8 credits held and no word granted
      - the credit is dropped and CREDIT_ERROR is set, except before the first
        word after a core reset, when it is dropped silently

@@ -597,6 +597,14 @@ pins. Room is left near the scheduler and the APB registers for a late change.
    * - West
      - none
 
+Size
+----
+
+The compressor is the only unit whose size follows ``BLOCK_BINS``, through its
+block slots and the plane selection. At the first synthesis (run r01) the
+block had 19,392 cells at 8 bins, 22,772 at 16 and 29,359 at 32, against the
+planned 31,000, so ``BLOCK_BINS`` is 32. The drain bound holds at every size.
+
 Power and test
 --------------
 
