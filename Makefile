@@ -12,14 +12,17 @@ all: place
 
 # Testbench, coverage of the lock and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/function
 
 # Drain bound of the reference model
 model-check:
 	model/run_drain_check.sh
 
 # Every check that a landing must pass
-test: function model-check place check-floorplan loops eqcheck early
+LANDING_CHECKS := function model-check place check-floorplan loops eqcheck early
+
+test:
+	@scripts/run_checks.sh $(LANDING_CHECKS)
 
 # Small picture of the placed design for runs/ and the README
 PICTURE ?= runs/placed.png
