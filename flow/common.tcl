@@ -13,11 +13,20 @@ proc dbu {microns} {
 }
 
 # Read the constraints and stop on any name that matches nothing
-proc read_constraints {} {
+# Messages named in noted are listed and passed over.
+proc read_constraints {{noted {}}} {
     utl::teeStringBegin
     read_sdc $::flow_sdc
     set messages [utl::teeStringEnd]
-    set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*} $messages]
+    set unmatched 0
+    foreach line [regexp -all -inline -line {^\[WARNING STA-\d+\].*} $messages] {
+        regexp {STA-\d+} $line id
+        if {$id in $noted} {
+            puts "Constraints: noted $line"
+        } else {
+            incr unmatched
+        }
+    }
     if {$unmatched} {
         utl::error FLW 1 "$::flow_sdc: $unmatched constraint warnings, such as a name that matches nothing"
     }
@@ -36,10 +45,29 @@ proc check_constraints {} {
 }
 
 # Open the database of an earlier stage
-proc open_stage {name} {
+proc open_stage {name {noted {}}} {
     read_db $::build/$name.odb
     foreach lib $::slow_libs { read_liberty $lib }
-    read_constraints
+    read_constraints $noted
+}
+
+# Open an earlier stage with the slow and fast corners
+# Repair after the tree judges setup at the slow corner and hold at both.
+proc open_stage_corners {name {noted {}}} {
+    read_db $::build/$name.odb
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+    read_constraints $noted
+}
+
+# Set the routing layers and the capacity that global routing keeps back
+proc set_route_layers {} {
+    set layers $::signal_layer_bottom-$::signal_layer_top
+    set_routing_layers -signal $layers -clock $layers
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 # Save the database as its own file and as DEF

@@ -143,3 +143,46 @@ $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/image.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/image.log; exit 1; }
 	@echo "Image: $@"
+
+# Clock tree, routing and the final layout
+FLOW_ROUTE := $(FLOW_COMMON) flow/reports.tcl
+
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb flow/cts.tcl $(FLOW_ROUTE)
+	$(call run_stage,8_cts,cts)
+
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_ROUTE)
+	$(call run_stage,9_global_route,global_route)
+
+$(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_ROUTE)
+	$(call run_stage,10_detail_route,detail_route)
+
+$(LAYOUT_DIR)/11_fill.odb: $(LAYOUT_DIR)/10_detail_route.odb flow/fill.tcl $(FLOW_ROUTE)
+	$(call run_stage,11_fill,fill)
+
+$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/11_fill.odb flow/final.tcl $(FLOW_ROUTE)
+	$(call run_stage,12_final,final)
+
+FINAL_DEF := $(LAYOUT_DIR)/12_final.def
+FINAL_GDS := $(LAYOUT_DIR)/12_final.gds
+$(FINAL_DEF): $(LAYOUT_DIR)/12_final.odb ;
+
+# Stream the routed DEF with the cells' and SRAMs' own layouts
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/gds_inputs.tcl flow/settings.tcl
+	@echo "GDS: $@"
+	@eval $$(tclsh scripts/gds_inputs.tcl) && $(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) \
+	    --tech "$$layout_tech" $$lef_args $$gds_args $$forbid_args --out $@ \
+	    > $(LAYOUT_DIR)/12_final_gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/12_final_gds.log; exit 1; }
+	@grep "^GDS: " $(LAYOUT_DIR)/12_final_gds.log
+
+# Draw the routed design
+$(LAYOUT_DIR)/routed.png: $(FINAL_DEF) scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
+	@echo "Image: $@"
+
+.PHONY: cts route final gds routed-image
+cts: $(LAYOUT_DIR)/8_cts.odb
+route: $(LAYOUT_DIR)/10_detail_route.odb
+final: $(LAYOUT_DIR)/12_final.odb
+gds: $(FINAL_GDS)
+routed-image: $(LAYOUT_DIR)/routed.png

@@ -12,6 +12,9 @@ set sram_lef $kit_sram/lef/$sram_cell.lef
 set slow_libs [list \
     $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -86,3 +89,78 @@ set apb_chain 7
 set signal_layer_bottom Metal2
 set signal_layer_top Metal5
 set signal_layer_limits {Metal1 Metal5}
+
+# Clock tree
+# The trunk runs down under the clk pin, one trunk buffer and one tap a lane band.
+set clock_trunk_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_16
+set clock_branch_cell sg13g2_buf_4
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_size 8
+set clock_max_skew 0.4
+set clock_route_skew 0.25
+set clock_skew_limit 0.6
+set clock_insertion_limit 2.7
+# Register-level gates then drive their few flops without a leaf buffer of their own.
+set clock_max_slew 0.22
+set sram_clock_lead 0.3
+set sram_branch_stages_max 16
+# SRAM branches and the pclk delay are tuned in buffer stages of about 0.1 ns.
+set clock_stage_delay 0.1
+set clock_tuning_rounds 8
+set pclk_delay_cell sg13g2_buf_4
+set pclk_delay_pitch 10.0
+
+# Leaves that the late change extends
+# Configuration registers of both clocks and the scheduler's start logic sit on
+# leaves of 5 sinks at most, so that 3 more flops keep the fanout limit of 8.
+set config_leaf_size 5
+set config_leaf_cell sg13g2_buf_4
+set config_leaf_registers {
+    u_apb_regs.mode* u_apb_regs.cfg_*
+    u_core_regs.cfg_*
+    u_scheduler.credit_count* u_scheduler.in_packet* u_scheduler.packet_count*
+}
+
+# Repair after the tree
+# Hold repair gets the delay cells, and 0.1 ns of margin for the SRAM inputs.
+set hold_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll*}
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Wire estimates
+# From the tree on, estimates follow the extraction rules: the layer values
+# alone read long upper-layer wires at half their extracted capacitance.
+set extraction_rules $kit_platform/rcx_patterns.rules
+
+# Constraints after the tree
+# With port delays counted from a register at the clock mean, the timer reads
+# each port's -min against its -max (STA-3438); the constraints are the ones
+# sign-off reads, so the message is listed in the log and passed over.
+set tree_sdc_notes {STA-3438}
+
+# Global routing
+# Capacity kept back by layer, light because the 30 um channel between the
+# banks of a lane carries every upright wire that crosses an SRAM row.
+set route_adjustments {Metal2 0.2 Metal3 0.25 Metal4 0.05 Metal5 0.1}
+# Repair keeps some of each slew and load limit in hand for the extracted wires.
+set route_slew_margin 10
+set route_cap_margin 15
+set sram_input_buffer sg13g2_buf_4
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed routing
+set route_threads 8
+set route_time_limit 5400
+
+# Fill
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final layout
+# TopMetal2 belongs to the chip and stays empty in the block's GDS.
+set cell_gds $kit_platform/gds/sg13g2_stdcell.gds
+set sram_gds $kit_sram/gds/$sram_cell.gds
+set layout_tech $kit_platform/sg13g2.lyt
+set forbidden_gds_layers {134}

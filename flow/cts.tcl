@@ -1,0 +1,363 @@
+# Clock tree
+
+source flow/common.tcl
+source flow/reports.tcl
+open_stage_corners 7_detail_place
+set block [ord::get_db_block]
+
+set_route_layers
+set_extraction_rules_file $extraction_rules
+set_dont_use $repair_dont_use
+
+proc place_at {inst x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set left [microns [$core xMin]]
+    set bottom [microns [$core yMin]]
+    set x [expr {$left + round(($x - $left) / $::site_width) * $::site_width}]
+    set y [expr {$bottom + round(($y - $bottom) / $::row_height) * $::row_height}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    place_at $inst $x $y
+    return $inst
+}
+
+proc output_of {inst} {
+    return [[$inst findITerm X] getNet]
+}
+
+proc sinks_of {net} {
+    return [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+}
+
+# Find the lane bands and the channel east of the SRAMs
+set core [$block getCoreArea]
+set core_top [microns [$core yMax]]
+set core_bottom [microns [$core yMin]]
+set band_height [expr {($core_top - $core_bottom) / $lane_count}]
+set sram_right 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set sram_right [expr {max($sram_right, [microns [[$inst getBBox] xMax]])}]
+    }
+}
+set trunk_x [expr {$sram_right + $clock_pin_offset}]
+
+proc band_of {y} {
+    set band [expr {int(($::core_top - $y) / $::band_height)}]
+    return [expr {min(max($band, 0), $::lane_count - 1)}]
+}
+
+# Lay the trunk down the channel, one buffer and one tap a band
+# Each trunk buffer drives the next one, its band's tap and its band's SRAM branches.
+set clk_net [[$block findBTerm clk] getNet]
+set clk_sinks [sinks_of $clk_net]
+set input $clk_net
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set y [expr {$core_top - ($lane + 0.5) * $band_height}]
+    set trunk($lane) [add_buffer clock_trunk_$lane $clock_trunk_cell $input $trunk_x $y]
+    set tap($lane) [add_buffer clock_tap_$lane $clock_tap_cell [output_of $trunk($lane)] [expr {$trunk_x + 10.0}] $y]
+    $trunk($lane) setDoNotTouch 1
+    $tap($lane) setDoNotTouch 1
+    set input [output_of $trunk($lane)]
+    puts [format "Clock: trunk buffer and tap of lane %d at %.1f %.1f" $lane $trunk_x $y]
+}
+
+# Hand every clk sink to the tap of its band
+# The SRAM clock gates come off the tree here and get their own branches later.
+foreach term $clk_sinks {
+    set inst [$term getInst]
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [regexp {u_lane(\d+)\W+u_bank(\d+)\W+u_(read|write)_gate} [$inst getName] -> lane bank]} {
+        $term disconnect
+        lappend sram_gates($lane,$bank) $inst
+        continue
+    }
+    lassign [$inst getLocation] x y
+    $term disconnect
+    $term connect [output_of $tap([band_of [microns $y]])]
+}
+puts "Clock: [llength $clk_sinks] clk sinks handed to the band taps"
+
+# Put the late change's registers on small leaves of their own
+set leaf_index 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    foreach pattern $config_leaf_registers {
+        if {[string match $pattern $name]} {
+            lappend config_registers([[[$inst findITerm CLK] getNet] getName]) $inst
+            break
+        }
+    }
+}
+foreach net_name [lsort [array names config_registers]] {
+    set net [$block findNet $net_name]
+    set registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $config_registers($net_name)]
+    if {[llength [sinks_of $net]] <= $config_leaf_size} continue
+    set groups [expr {int(ceil(double([llength $registers]) / $config_leaf_size))}]
+    set per_group [expr {int(ceil(double([llength $registers]) / $groups))}]
+    for {set start 0} {$start < [llength $registers]} {incr start $per_group} {
+        set members [lrange $registers $start [expr {$start + $per_group - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach register $members {
+            lassign [$register getLocation] x y
+            set sum_x [expr {$sum_x + [microns $x]}]
+            set sum_y [expr {$sum_y + [microns $y]}]
+        }
+        set leaf [add_buffer config_leaf_$leaf_index $config_leaf_cell $net \
+            [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        foreach register $members {
+            set term [$register findITerm CLK]
+            $term disconnect
+            $term connect [output_of $leaf]
+        }
+        $leaf setDoNotTouch 1
+        incr leaf_index
+    }
+}
+puts "Clock: $leaf_index leaves made for the late change's registers"
+global_connect
+detailed_placement
+
+# Build the trees below the taps, through the clock gates
+# The trunk, taps and leaves above are kept as placed, and the tree is balanced
+# over every clk register behind them.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tap_cell \
+    -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+estimate_parasitics -placement
+
+# Check that the trunk stands as placed
+# The tree may add buffers above a tap to balance the bands, and one at the
+# port, but every tap must still hang on its own trunk buffer.
+proc upstream_of {net hops} {
+    for {set hop 0} {$hop < $hops} {incr hop} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set above [expr {$lane ? [output_of $trunk([expr {$lane - 1}])] : $clk_net}]
+    set found 0
+    for {set hops 0} {$hops < 4} {incr hops} {
+        if {[upstream_of [[$trunk($lane) findITerm A] getNet] $hops] eq $above} { set found 1 }
+    }
+    if {!$found} {
+        utl::error FLW 51 "trunk buffer $lane no longer hangs on the trunk"
+    }
+    set found 0
+    for {set hops 0} {$hops < 4} {incr hops} {
+        if {[upstream_of [[$tap($lane) findITerm A] getNet] $hops] eq [output_of $trunk($lane)]} { set found 1 }
+    }
+    if {!$found} {
+        utl::error FLW 52 "the tap of lane $lane left the trunk"
+    }
+}
+puts "Clock: trunk and taps stand as placed"
+
+# Read the register mean on global routes
+# The SRAM branches are long wires on upper layers, which the placement
+# estimate prices too high, so they are judged on global routes.
+proc estimate_on_routes {} {
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+}
+global_connect
+detailed_placement
+estimate_on_routes
+
+# Even out the tree on global routes
+# Detours around the SRAM rows make some leaves later than the placement estimate showed.
+repair_clock_tree -max_skew $clock_route_skew -judge_by skew
+global_connect
+detailed_placement
+
+# Time against the tree
+# The port budgets now count from the registers' mean arrival, and the SRAM
+# branches are judged in the same timing.
+set ::clock_tree_built 1
+read_constraints $tree_sdc_notes
+estimate_on_routes
+set arrivals [sink_arrivals clk]
+set register_mean [dict get $arrivals mean]
+puts [format "Clock: clk registers %.3f to %.3f ns, mean %.3f ns, before the SRAM branches" \
+    [dict get $arrivals min] [dict get $arrivals max] $register_mean]
+
+# Build one branch a bank from the band's trunk net to its two SRAM clock gates
+# Each branch is a chain of buffers along the logic strip, lengthened until
+# the SRAM clock pins arrive the specification's lead ahead of the register mean.
+proc build_branch {lane bank stages} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match "sram_branch_${lane}_${bank}_*" [$inst getName]]} {
+            set net [output_of $inst]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    set gates $::sram_gates($lane,$bank)
+    set gate_x 0.0
+    set gate_y 0.0
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        set gate_x [expr {$gate_x + [microns $x] / [llength $gates]}]
+        set gate_y [expr {$gate_y + [microns $y] / [llength $gates]}]
+    }
+    set input [output_of $::trunk($lane)]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set x [expr {$::trunk_x + ($gate_x - $::trunk_x) * $stage / double($stages)}]
+        set buffer [add_buffer sram_branch_${lane}_${bank}_$stage $::clock_branch_cell $input $x $gate_y]
+        set input [output_of $buffer]
+    }
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $input
+    }
+}
+
+proc sram_arrival {lane bank} {
+    set total 0.0
+    foreach gate $::sram_gates($lane,$bank) {
+        set net [[$gate findITerm GCLK] getNet]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            }
+        }
+    }
+    return [expr {$total / [llength $::sram_gates($lane,$bank)]}]
+}
+
+set target [expr {$register_mean - $sram_clock_lead}]
+foreach key [array names sram_gates] {
+    set stages($key) 1
+    set best($key) {1 1e9}
+    build_branch {*}[split $key ,] 1
+}
+for {set round 0} {$round < $clock_tuning_rounds} {incr round} {
+    global_connect
+    detailed_placement
+    estimate_on_routes
+    set changed 0
+    foreach key [lsort [array names sram_gates]] {
+        set arrival [sram_arrival {*}[split $key ,]]
+        puts [format "Clock: round %d, SRAM branch %s of %d buffers, SRAM pins at %.3f ns for %.3f" $round $key $stages($key) $arrival $target]
+        if {abs($arrival - $target) < [lindex $best($key) 1]} {
+            set best($key) [list $stages($key) [expr {abs($arrival - $target)}]]
+        }
+        set step [expr {round(($target - $arrival) / $clock_stage_delay)}]
+        set next [expr {min(max($stages($key) + $step, 1), $sram_branch_stages_max)}]
+        if {abs($arrival - $target) > 0.04 && $next != $stages($key)} {
+            set stages($key) $next
+            build_branch {*}[split $key ,] $next
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+foreach key [lsort [array names sram_gates]] {
+    if {$stages($key) != [lindex $best($key) 0]} {
+        build_branch {*}[split $key ,] [lindex $best($key) 0]
+    }
+    puts "Clock: SRAM branch of lane [lindex [split $key ,] 0] bank [lindex [split $key ,] 1] has [lindex $best($key) 0] buffers"
+}
+
+# Delay the pclk tree to the clk register mean
+# In scan shift both clocks come from one source in phase, and the APB side's
+# short tree would leave the crossings into clk short of hold at every corner.
+set pclk_stages [expr {int(($register_mean - [dict get [sink_arrivals pclk] mean]) / $clock_stage_delay)}]
+set pclk_port [[$block findBTerm pclk] getNet]
+set pclk_root [odb::dbNet_create $block pclk_delayed]
+foreach term [sinks_of $pclk_port] {
+    $term disconnect
+    $term connect $pclk_root
+}
+set pclk_x [microns [[[lindex [[$block findBTerm pclk] getBPins] 0] getBBox] xMin]]
+set pclk_y [expr {$core_bottom + $row_height}]
+
+proc build_pclk_delay {stages} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match pclk_delay_* [$inst getName]]} {
+            set net [output_of $inst]
+            odb::dbInst_destroy $inst
+            if {$net ne $::pclk_root} { odb::dbNet_destroy $net }
+        }
+    }
+    set input $::pclk_port
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set x [expr {$::pclk_x - $stage * $::pclk_delay_pitch}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::pclk_delay_cell] pclk_delay_$stage]
+        set output [expr {$stage == $stages - 1 ? $::pclk_root : [odb::dbNet_create $block pclk_delay_$stage]}]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        place_at $buffer $x $::pclk_y
+        set input $output
+    }
+}
+
+set pclk_best {0 1e9}
+for {set round 0} {$round < $clock_tuning_rounds} {incr round} {
+    build_pclk_delay $pclk_stages
+    set pclk_built $pclk_stages
+    global_connect
+    detailed_placement
+    estimate_on_routes
+    set pclk_mean [dict get [sink_arrivals pclk] mean]
+    set clk_mean [dict get [sink_arrivals clk] mean]
+    puts [format "Clock: round %d, %d pclk delay buffers, pclk mean %.3f ns for %.3f" $round $pclk_stages $pclk_mean $clk_mean]
+    if {abs($pclk_mean - $clk_mean) < [lindex $pclk_best 1]} {
+        set pclk_best [list $pclk_stages [expr {abs($pclk_mean - $clk_mean)}]]
+    }
+    set step [expr {round(($clk_mean - $pclk_mean) / $clock_stage_delay)}]
+    if {abs($pclk_mean - $clk_mean) < 0.05 || $step == 0} break
+    set pclk_stages [expr {max($pclk_stages + $step, 1)}]
+}
+if {$pclk_built != [lindex $pclk_best 0]} {
+    build_pclk_delay [lindex $pclk_best 0]
+}
+puts "Clock: pclk tree delayed by [lindex $pclk_best 0] buffers"
+
+foreach inst [$block getInsts] {
+    if {[string match sram_branch_* [$inst getName]] || [string match pclk_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+global_connect
+detailed_placement
+
+# Report the tree
+estimate_on_routes
+report_clock_tree $build/8_cts_clock.rpt
+report_config_leaves $build/8_cts_config_leaves.rpt
+
+# Repair setup, then hold with the delay cells
+set_dont_use $hold_dont_use
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report timing at both corners
+estimate_on_routes
+report_clock_tree $build/8_cts_clock_repaired.rpt [list $clock_skew_limit $clock_insertion_limit]
+report_stage_timing 8_cts
+save_stage 8_cts
