@@ -1,6 +1,7 @@
 # Queluz-HDMA build and checks
 
 include flow/flow.mk
+include scripts/own.mk
 
 SIGNOFF_CONFIG := signoff/hdma.toml
 SIGNOFF_BUILD := build/signoff
