@@ -7,9 +7,8 @@ module hdma_block_slot #(
   input  logic                                scan_en,
   input  logic                                load_enable,
   input  logic [BLOCK_BINS/2-1:0]             load_select,
-  input  logic                                load_first,
   input  logic                                load_last,
-  input  logic                                raw,
+  input  logic [4:0]                          load_width,
   input  logic [31:0]                         load_word,
   output logic [BLOCK_BINS/2-1:0][31:0]       groups,
   output logic [4:0]                          width
@@ -17,10 +16,6 @@ module hdma_block_slot #(
 
   logic                          slot_clk;
   logic [BLOCK_BINS*16-1:0]      contents;
-  logic [15:0]                   level;
-  logic [15:0]                   word_level;
-  logic [15:0]                   level_next;
-  logic [4:0]                    width_next;
 
   // Clock the slot only while a word lands
   hdma_clock_gate u_gate (
@@ -43,32 +38,12 @@ module hdma_block_slot #(
     end
   end
 
-  // Accumulate the bits in use
-  assign word_level = load_word[15:0] | load_word[31:16];
-  assign level_next = load_first ? word_level : level | word_level;
-
-  // Find the block width
-  always_comb begin
-    width_next = 5'd0;
-    for (int position = 0; position < 16; position++) begin
-      if (level_next[position]) begin
-        width_next = 5'(position + 1);
-      end
-    end
-    if (raw) begin
-      width_next = 5'd16;
-    end
-  end
-
+  // Keep the width of the loaded block
   always_ff @(posedge slot_clk or negedge reset_n) begin
     if (!reset_n) begin
-      level <= '0;
       width <= '0;
-    end else begin
-      level <= level_next;
-      if (load_last) begin
-        width <= width_next;
-      end
+    end else if (load_last) begin
+      width <= load_width;
     end
   end
 

@@ -10,18 +10,19 @@ module hdma_coder #(
   input  logic [2:0][4:0]                     slot_width,
   input  logic [2:0]                          slot_loaded,
   input  logic                                land_last,
-  input  logic [1:0]                          land_slot,
+  input  logic [2:0]                          land_slot,
   input  logic [31:0]                         land_word,
+  input  logic [4:0]                          land_width,
   input  logic                                pointer_high,
   input  logic                                drained_after,
   output logic                                unit_step,
+  output logic                                unit_lead,
   output logic                                flush_step,
   output logic [36:0]                         unit,
   output logic [5:0]                          unit_length,
   output logic                                zone_final,
   output logic [1:0]                          zone,
-  output logic                                release_enable,
-  output logic [1:0]                          release_slot,
+  output logic [2:0]                          release_slot,
   output logic                                coding
 );
 
@@ -35,154 +36,222 @@ module hdma_coder #(
   localparam logic [1:0] PHASE_RUN = 2'd2;
   localparam logic [1:0] PHASE_FLUSH = 2'd3;
 
+  typedef struct packed {
+    logic [4:0] width;
+    logic       empty;
+    logic       last_group;
+    logic [2:0] eighths;
+  } group_size_t;
+
   logic [BLOCK_BITS-1:0] block;
-  logic [1:0]            slot;
+  logic [2:0]            slot;
   logic [1:0]            phase;
   logic [3:0]            run_count;
   logic [GROUP_BITS-1:0] group;
   logic [31:0]           group_data;
+  logic [4:0]            cursor_width;
+  logic                  cursor_empty;
+  logic                  cursor_final;
+  logic [2:0]            cursor_eighths;
+  logic                  lead_ahead;
+  logic [5:0]            length_ahead;
 
   logic                  fifo_room;
-  logic [4:0]            width;
   logic                  loaded;
-  logic                  block_empty;
-  logic [4:0]            width_less_one;
-  logic [GROUP_BITS-1:0] group_final;
-  logic [5:0]            final_length;
-  logic                  at_final_group;
-  logic [5:0]            group_length;
   logic                  final_block;
   logic                  in_block;
   logic                  in_data;
   logic                  in_run;
   logic                  in_flush;
+  logic                  run_zero;
   logic                  kind_empty;
   logic                  kind_run;
+  logic                  kind_lead;
   logic                  kind_tag;
   logic                  kind_first;
   logic                  run_full;
   logic                  run_tag;
   logic                  step;
-  logic                  block_done;
+  logic                  block_ends;
   logic                  run_open;
-  logic                  zone_done;
-  logic [1:0]            slot_after;
+  logic                  zone_ends;
+  logic                  flush_ends;
+
+  logic [BLOCK_BITS-1:0] block_after;
+  logic [2:0]            slot_after;
+  logic [1:0]            phase_after;
+  logic [3:0]            run_count_after;
+  logic [GROUP_BITS-1:0] group_after;
+  logic [1:0]            zone_after;
+  logic                  coding_after;
 
   logic [BLOCK_BITS-1:0] block_next;
-  logic [1:0]            slot_next;
+  logic [2:0]            slot_next;
   logic [1:0]            phase_next;
   logic [3:0]            run_count_next;
   logic [GROUP_BITS-1:0] group_next;
   logic [1:0]            zone_next;
   logic                  coding_next;
   logic [31:0]           group_data_next;
+  group_size_t           stay_size;
+  group_size_t           step_size;
+  group_size_t           size_next;
 
-  // Read the block under the cursor
-  assign fifo_room = !(fifo_count[4] | (fifo_count[3:0] == 4'd15));
-  assign width = slot_width[slot];
-  assign loaded = slot_loaded[slot];
-  assign block_empty = width == 5'd0;
+  // Width, final flag and length of a group
+  function automatic group_size_t group_size(
+    input logic [2:0]            slot_select,
+    input logic [GROUP_BITS-1:0] group_index,
+    input logic [2:0][4:0]       widths,
+    input logic                  landing,
+    input logic [4:0]            landing_width
+  );
+    group_size_t size;
+    logic [4:0]  less_one;
+    size.width = '0;
+    for (int index = 0; index < 3; index++) begin
+      size.width = size.width | {5{slot_select[index]}} & widths[index];
+    end
+    if (landing) begin
+      size.width = landing_width;
+    end
+    less_one = size.width - 5'd1;
+    size.empty = size.width == 5'd0;
+    size.last_group = group_index == GROUP_BITS'(less_one >> PLANE_SHIFT);
+    size.eighths = size.last_group ? 3'((32'(less_one) % PLANES_PER_GROUP + 1) * BLOCK_BINS / 8) : 3'd4;
+    return size;
+  endfunction
 
-  // Size the final group
-  assign width_less_one = width - 5'd1;
-  assign group_final = GROUP_BITS'(width_less_one >> PLANE_SHIFT);
-  assign final_length = 6'((32'(width_less_one) % PLANES_PER_GROUP + 1) * BLOCK_BINS);
-  assign at_final_group = group == group_final;
-  assign group_length = at_final_group ? final_length : 6'd32;
-  assign final_block = block == BLOCK_BITS'(256 / BLOCK_BINS - 1);
+  // Length of the unit that a state sends, and whether it leads a block
+  function automatic logic [6:0] unit_size(
+    input logic [1:0] state_phase,
+    input logic       state_empty,
+    input logic [3:0] state_run_count,
+    input logic [2:0] state_eighths
+  );
+    logic lead;
+    logic [5:0] length;
+    lead = (state_phase == PHASE_BLOCK) & !state_empty & (state_run_count == 4'd0);
+    length = 6'd0;
+    if (lead) begin
+      length = {state_eighths, 3'b101};
+    end else if (state_phase == PHASE_DATA) begin
+      length = {state_eighths, 3'b000};
+    end else if (state_phase == PHASE_RUN) begin
+      length = 6'd5;
+    end else if (state_phase == PHASE_BLOCK & (!state_empty | state_run_count == 4'd14)) begin
+      length = 6'd5;
+    end
+    return {lead, length};
+  endfunction
 
   // Decode the step kind
+  assign fifo_room = !(fifo_count[4] | (fifo_count[3:0] == 4'd15));
+  assign loaded = |(slot_loaded & slot);
+  assign final_block = block == BLOCK_BITS'(256 / BLOCK_BINS - 1);
   assign in_block = phase == PHASE_BLOCK;
   assign in_data = phase == PHASE_DATA;
   assign in_run = phase == PHASE_RUN;
   assign in_flush = phase == PHASE_FLUSH;
-  assign kind_empty = in_block & block_empty;
-  assign kind_run = in_block & !block_empty & (run_count != 4'd0);
-  assign kind_tag = in_block & !block_empty & (run_count == 4'd0) & pointer_high;
-  assign kind_first = in_block & !block_empty & (run_count == 4'd0) & !pointer_high;
+  assign run_zero = run_count == 4'd0;
+  assign kind_empty = in_block & cursor_empty;
+  assign kind_run = in_block & !cursor_empty & !run_zero;
+  assign kind_lead = in_block & !cursor_empty & run_zero;
+  assign kind_tag = kind_lead & pointer_high;
+  assign kind_first = kind_lead & !pointer_high;
   assign run_full = run_count == 4'd14;
   assign run_tag = kind_run | in_run | kind_empty & run_full;
 
   // Decide the step
   assign step = coding & fifo_room & (loaded | in_run | in_flush);
-  assign unit_step = step & (kind_first | kind_tag | in_data | run_tag);
   assign flush_step = step & in_flush;
-  assign block_done = step & (kind_empty | (kind_first | in_data) & at_final_group);
+
+  // Pass every other step to the packer
+  // An empty block without a run tag is a unit of no bits, so a packer that
+  // holds 32 bits still sends its word in that step.
+  assign unit_step = step & !in_flush;
+  assign unit_lead = lead_ahead;
+  assign unit_length = length_ahead;
+
+  // Find the end of a block and of a zone
+  assign block_ends = kind_empty | (kind_first | in_data) & cursor_final;
   assign run_open = kind_empty & !run_full;
-  assign zone_final = step & in_run | block_done & final_block & !run_open;
-  assign zone_done = flush_step | zone_final & drained_after;
-  assign release_enable = block_done;
-  assign release_slot = slot;
+  assign zone_ends = in_run | block_ends & final_block & !run_open;
+  assign flush_ends = in_flush;
+  assign zone_final = step & zone_ends;
+  assign release_slot = {3{step & block_ends}} & slot;
 
   // Select the unit
+  // A lead unit is the tag and group 0 together, and the packer cuts it to the
+  // tag alone when its pointer is above 27.
   always_comb begin
     unit = '0;
-    unit_length = '0;
-    if (kind_first) begin
-      unit = {group_data, width};
-      unit_length = group_length + 6'd5;
-    end else if (kind_tag) begin
-      unit = 37'(width);
-      unit_length = 6'd5;
+    if (kind_lead) begin
+      unit = {group_data, cursor_width};
     end else if (in_data) begin
       unit = 37'(group_data);
-      unit_length = group_length;
     end else if (run_tag) begin
       unit = 37'({1'b1, kind_empty ? 4'd15 : run_count});
-      unit_length = 6'd5;
     end
   end
 
-  // Advance the cursor
-  assign slot_after = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-
+  // Advance the cursor as if the step were taken
   always_comb begin
-    block_next = block;
-    slot_next = slot;
-    phase_next = phase;
-    run_count_next = run_count;
-    group_next = group;
-    zone_next = zone;
-    coding_next = coding;
-    if (step) begin
-      if (kind_empty) begin
-        run_count_next = run_full ? 4'd0 : run_count + 4'd1;
-      end else begin
-        run_count_next = 4'd0;
-      end
-      if (kind_tag) begin
-        phase_next = PHASE_DATA;
-      end
-      if ((kind_first | in_data) & !at_final_group) begin
-        phase_next = PHASE_DATA;
-        group_next = group + GROUP_BITS'(1);
-      end
-      if (block_done) begin
-        block_next = block + BLOCK_BITS'(1);
-        slot_next = slot_after;
-        phase_next = PHASE_BLOCK;
-        group_next = '0;
-      end
-      if (block_done & final_block & run_open) begin
-        phase_next = PHASE_RUN;
-      end
-      if (zone_final & !drained_after) begin
-        phase_next = PHASE_FLUSH;
-      end
-      if (zone_done) begin
-        phase_next = PHASE_BLOCK;
-        zone_next = zone + 2'd1;
-        coding_next = zone != 2'd3;
-      end
+    block_after = block;
+    slot_after = slot;
+    phase_after = phase;
+    run_count_after = run_count;
+    group_after = group;
+    zone_after = zone;
+    coding_after = coding;
+    if (kind_empty) begin
+      run_count_after = run_full ? 4'd0 : run_count + 4'd1;
+    end else begin
+      run_count_after = 4'd0;
+    end
+    if (kind_tag) begin
+      phase_after = PHASE_DATA;
+    end
+    if ((kind_first | in_data) & !cursor_final) begin
+      phase_after = PHASE_DATA;
+      group_after = group + GROUP_BITS'(1);
+    end
+    if (block_ends) begin
+      block_after = block + BLOCK_BITS'(1);
+      slot_after = {slot[1:0], slot[2]};
+      phase_after = PHASE_BLOCK;
+      group_after = '0;
+    end
+    if (block_ends & final_block & run_open) begin
+      phase_after = PHASE_RUN;
+    end
+    if (zone_ends & !drained_after) begin
+      phase_after = PHASE_FLUSH;
+    end
+    if (flush_ends | zone_ends & drained_after) begin
+      phase_after = PHASE_BLOCK;
+      zone_after = zone + 2'd1;
+      coding_after = zone != 2'd3;
     end
   end
+
+  // Take the step when it is allowed
+  assign block_next = step ? block_after : block;
+  assign slot_next = step ? slot_after : slot;
+  assign phase_next = step ? phase_after : phase;
+  assign run_count_next = step ? run_count_after : run_count;
+  assign group_next = step ? group_after : group;
+  assign zone_next = step ? zone_after : zone;
+  assign coding_next = step ? coding_after : coding;
 
   // Fetch the next group ahead of its step
-  // The final word of a block lands in the same edge, so its bits of group 0 come
-  // straight from the read word.
+  // The final word of a block lands at the same edge, so its bits of group 0 and
+  // the block width come straight from the landing word.
   always_comb begin
-    group_data_next = slot_groups[slot_next][group_next];
-    if (land_last & (land_slot == slot_next)) begin
+    group_data_next = '0;
+    for (int index = 0; index < 3; index++) begin
+      group_data_next = group_data_next | {32{slot_next[index]}} & slot_groups[index][group_next];
+    end
+    if (land_last & |(land_slot & slot_next)) begin
       for (int plane = 0; plane < PLANES_PER_GROUP; plane++) begin
         group_data_next[plane * BLOCK_BINS + BLOCK_BINS - 2] = land_word[plane];
         group_data_next[plane * BLOCK_BINS + BLOCK_BINS - 1] = land_word[16 + plane];
@@ -190,13 +259,20 @@ module hdma_coder #(
     end
   end
 
+  // Size the next group for both outcomes of the step
+  // Both are built from registers so that the step decision, which waits for the
+  // FIFO count, only selects between them.
+  assign stay_size = group_size(slot, group, slot_width, land_last & |(land_slot & slot), land_width);
+  assign step_size = group_size(slot_after, group_after, slot_width, land_last & |(land_slot & slot_after), land_width);
+  assign size_next = step ? step_size : stay_size;
+
   // Hold the sequencer state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       coding <= 1'b0;
       zone <= '0;
       block <= '0;
-      slot <= '0;
+      slot <= 3'b001;
       phase <= PHASE_BLOCK;
       run_count <= '0;
       group <= '0;
@@ -204,7 +280,7 @@ module hdma_coder #(
       coding <= 1'b1;
       zone <= '0;
       block <= '0;
-      slot <= '0;
+      slot <= 3'b001;
       phase <= PHASE_BLOCK;
       run_count <= '0;
       group <= '0;
@@ -219,12 +295,27 @@ module hdma_coder #(
     end
   end
 
+  // Hold the group under the cursor
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       group_data <= '0;
+      cursor_width <= '0;
+      cursor_empty <= 1'b1;
+      cursor_final <= 1'b0;
+      cursor_eighths <= '0;
+      lead_ahead <= 1'b0;
+      length_ahead <= '0;
     end else if (coding) begin
       group_data <= group_data_next;
+      cursor_width <= size_next.width;
+      cursor_empty <= size_next.empty;
+      cursor_final <= size_next.last_group;
+      cursor_eighths <= size_next.eighths;
+      {lead_ahead, length_ahead} <= unit_size(phase_next, size_next.empty, run_count_next, size_next.eighths);
     end
   end
+
+  // Keep the length register equal to the state it was built from
+  assert property (@(posedge clk) disable iff (!reset_n) step |-> {lead_ahead, length_ahead} == unit_size(phase, cursor_empty, run_count, cursor_eighths));
 
 endmodule

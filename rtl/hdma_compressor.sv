@@ -26,22 +26,26 @@ module hdma_compressor #(
   localparam int WORD_BITS = (BLOCK_BINS == 8) ? 2 : (BLOCK_BINS == 16) ? 3 : 4;
   localparam logic [1:0] BLOCK_SIZE = (BLOCK_BINS == 8) ? 2'd0 : (BLOCK_BINS == 16) ? 2'd1 : 2'd2;
 
+  logic                            compressor_clk;
   logic                            reading;
-  logic [1:0]                      read_slot;
+  logic [2:0]                      read_slot;
   logic [WORD_BITS-1:0]            read_index;
   logic                            read_claim;
   logic [2:0]                      slot_busy;
   logic [2:0]                      slot_loaded;
 
   logic                            fetch_valid;
-  logic [1:0]                      fetch_slot;
+  logic [2:0]                      fetch_slot;
   logic [WORD_BITS-1:0]            fetch_index;
   logic                            land_valid;
-  logic [1:0]                      land_slot;
+  logic [2:0]                      land_slot;
   logic [WORD_BITS-1:0]            land_index;
   logic                            land_first;
   logic                            land_last;
   logic [WORDS-1:0]                land_select;
+  logic [15:0]                     level;
+  logic [15:0]                     level_next;
+  logic [4:0]                      land_width;
 
   logic [2:0][WORDS-1:0][31:0]     slot_groups;
   logic [2:0][4:0]                 slot_width;
@@ -49,70 +53,68 @@ module hdma_compressor #(
   logic                            pointer_high;
   logic                            drained_after;
   logic                            unit_step;
+  logic                            unit_lead;
   logic                            flush_step;
   logic [36:0]                     unit;
   logic [5:0]                      unit_length;
   logic                            zone_final;
   logic [1:0]                      zone;
-  logic                            release_enable;
-  logic [1:0]                      release_slot;
+  logic [2:0]                      release_slot;
   logic                            coding;
   logic [31:0]                     header;
+
+  // Clock the compressor only through a drain
+  hdma_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (drain_start | coding),
+    .test_enable (scan_en),
+    .gated_clk   (compressor_clk)
+  );
 
   // Issue reads in address order
   // A block starts only on a free slot and then reads in consecutive cycles.
   assign read_index = read_addr[WORD_BITS-1:0];
-  assign read_enable = reading & ((read_index != '0) | !slot_busy[read_slot]);
+  assign read_enable = reading & ((read_index != '0) | !(|(slot_busy & read_slot)));
   assign read_claim = read_enable & (read_index == '0);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge compressor_clk or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
       read_addr <= '0;
-      read_slot <= '0;
+      read_slot <= 3'b001;
     end else if (drain_start) begin
       reading <= 1'b1;
       read_addr <= '0;
-      read_slot <= '0;
+      read_slot <= 3'b001;
     end else if (read_enable) begin
       reading <= read_addr != 9'd511;
       read_addr <= read_addr + 9'd1;
       if (read_index == WORD_BITS'(WORDS - 1)) begin
-        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+        read_slot <= {read_slot[1:0], read_slot[2]};
       end
     end
   end
 
   // Track slot ownership
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge compressor_clk or negedge reset_n) begin
     if (!reset_n) begin
       slot_busy <= '0;
       slot_loaded <= '0;
     end else begin
-      for (int index = 0; index < 3; index++) begin
-        if (read_claim & (read_slot == 2'(index))) begin
-          slot_busy[index] <= 1'b1;
-        end else if (release_enable & (release_slot == 2'(index))) begin
-          slot_busy[index] <= 1'b0;
-        end
-        if (land_valid & land_last & (land_slot == 2'(index))) begin
-          slot_loaded[index] <= 1'b1;
-        end else if (release_enable & (release_slot == 2'(index))) begin
-          slot_loaded[index] <= 1'b0;
-        end
-      end
+      slot_busy <= slot_busy & ~release_slot | {3{read_claim}} & read_slot;
+      slot_loaded <= slot_loaded & ~release_slot | {3{land_valid & land_last}} & land_slot;
     end
   end
 
   // Follow each read to its slot
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge compressor_clk or negedge reset_n) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
-      fetch_slot <= '0;
+      fetch_slot <= 3'b001;
       fetch_index <= '0;
       clear_addr <= '0;
       land_valid <= 1'b0;
-      land_slot <= '0;
+      land_slot <= 3'b001;
       land_index <= '0;
     end else begin
       fetch_valid <= read_enable;
@@ -142,19 +144,43 @@ module hdma_compressor #(
     end
   end
 
+  // Accumulate the bits in use of the loading block
+  // Blocks land one after another, so one running OR serves all three slots.
+  assign level_next = (land_first ? 16'd0 : level) | read_word[15:0] | read_word[31:16];
+
+  always_ff @(posedge compressor_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      level <= '0;
+    end else if (land_valid) begin
+      level <= level_next;
+    end
+  end
+
+  // Find the width of the landing block
+  always_comb begin
+    land_width = 5'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (level_next[position]) begin
+        land_width = 5'(position + 1);
+      end
+    end
+    if (drain_raw) begin
+      land_width = 5'd16;
+    end
+  end
+
   // Block slots
   for (genvar index = 0; index < 3; index++) begin : g_slot
     hdma_block_slot #(
       .BLOCK_BINS (BLOCK_BINS)
     ) u_slot (
-      .clk         (clk),
+      .clk         (compressor_clk),
       .reset_n     (reset_n),
       .scan_en     (scan_en),
-      .load_enable (land_valid & (land_slot == 2'(index))),
+      .load_enable (land_valid & land_slot[index]),
       .load_select (land_select),
-      .load_first  (land_first),
       .load_last   (land_last),
-      .raw         (drain_raw),
+      .load_width  (land_width),
       .load_word   (read_word),
       .groups      (slot_groups[index]),
       .width       (slot_width[index])
@@ -165,7 +191,7 @@ module hdma_compressor #(
   hdma_coder #(
     .BLOCK_BINS (BLOCK_BINS)
   ) u_coder (
-    .clk            (clk),
+    .clk            (compressor_clk),
     .reset_n        (reset_n),
     .drain_start    (drain_start),
     .fifo_count     (fifo_count),
@@ -175,15 +201,16 @@ module hdma_compressor #(
     .land_last      (land_valid & land_last),
     .land_slot      (land_slot),
     .land_word      (read_word),
+    .land_width     (land_width),
     .pointer_high   (pointer_high),
     .drained_after  (drained_after),
     .unit_step      (unit_step),
+    .unit_lead      (unit_lead),
     .flush_step     (flush_step),
     .unit           (unit),
     .unit_length    (unit_length),
     .zone_final     (zone_final),
     .zone           (zone),
-    .release_enable (release_enable),
     .release_slot   (release_slot),
     .coding         (coding)
   );
@@ -192,9 +219,10 @@ module hdma_compressor #(
   assign header = {drain_frame, 9'b0, drain_raw, BLOCK_SIZE, 2'(LANE), zone};
 
   hdma_packer u_packer (
-    .clk           (clk),
+    .clk           (compressor_clk),
     .reset_n       (reset_n),
     .unit_step     (unit_step),
+    .unit_lead     (unit_lead),
     .flush_step    (flush_step),
     .unit          (unit),
     .unit_length   (unit_length),

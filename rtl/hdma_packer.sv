@@ -3,6 +3,7 @@ module hdma_packer (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        unit_step,
+  input  logic        unit_lead,
   input  logic        flush_step,
   input  logic [36:0] unit,
   input  logic [5:0]  unit_length,
@@ -18,7 +19,12 @@ module hdma_packer (
   logic [5:0]  pointer;
   logic [31:0] hold;
   logic        header_pending;
+  logic        tag_alone;
   logic [6:0]  total;
+  logic [6:0]  total_lead;
+  logic [6:0]  total_tag;
+  logic [63:0] placed;
+  logic [63:0] tag_mask;
   logic        word_full;
   logic [63:0] window;
   logic        word_valid;
@@ -27,9 +33,16 @@ module hdma_packer (
   logic [33:0] word_entry;
 
   // Place the unit above the held bits
-  assign total = {1'b0, pointer} + {1'b0, unit_length};
+  // A lead unit is placed whole and its tag is cut out by a mask placed beside it,
+  // so the decision on the pointer stays out of the shifter.
+  assign tag_alone = unit_lead & pointer_high;
+  assign total_lead = {1'b0, pointer} + {1'b0, unit_length};
+  assign total_tag = {1'b0, pointer} + 7'd5;
+  assign total = tag_alone ? total_tag : total_lead;
   assign word_full = total[6] | total[5];
-  assign window = {32'b0, hold} | ({27'b0, unit} << pointer);
+  assign placed = {27'b0, unit} << pointer;
+  assign tag_mask = 64'h1f << pointer;
+  assign window = {32'b0, hold} | (tag_alone ? placed & tag_mask : placed);
   assign pointer_next = word_full ? 6'(total - 7'd32) : total[5:0];
   assign drained_after = total == 7'd32;
 
@@ -43,6 +56,7 @@ module hdma_packer (
   assign push_entry0 = header_pending ? {2'b10, header} : word_entry;
   assign push_entry1 = word_entry;
 
+  // Keep the bits that did not leave
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pointer <= '0;
