@@ -192,7 +192,9 @@ the block's first data step the packer pointer ``p`` (below) decides the units:
 step with a unit of ``n`` bits, the unit is placed above the held bits, so the
 packer has ``p + n`` bits. If that is 32 or more, the low 32 bits leave as one
 word and ``p + n - 32`` bits stay. Otherwise all ``p + n`` bits stay. The rule
-for the tag keeps ``p + n`` at 64 or less. A flush step sends the held bits,
+for the tag keeps ``p + n`` at 64 or less. An empty-block step that sends no
+tag counts as a unit of 0 bits, so a packer that holds 32 bits sends them as a
+word in that step. A flush step sends the held bits,
 padded with zeros, as one word and leaves the packer empty. A step that leaves
 the packer empty after the zone's last unit needs no flush step.
 

@@ -19,10 +19,12 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Name each output net apart from its buffer, since netlist readers refuse a
+# net and a cell of one name
 proc add_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     place_at $inst $x $y
@@ -139,6 +141,9 @@ estimate_parasitics -placement
 # Check that the trunk stands as placed
 # The tree may add buffers above a tap to balance the bands, and one at the
 # port, but every tap must still hang on its own trunk buffer.
+# The north band sits nearest the port, so its tap may take several balancing
+# buffers; each must still lead back to its own trunk buffer.
+set clock_balance_hops 12
 proc upstream_of {net hops} {
     for {set hop 0} {$hop < $hops} {incr hop} {
         set driver ""
@@ -153,14 +158,14 @@ proc upstream_of {net hops} {
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set above [expr {$lane ? [output_of $trunk([expr {$lane - 1}])] : $clk_net}]
     set found 0
-    for {set hops 0} {$hops < 4} {incr hops} {
+    for {set hops 0} {$hops < $clock_balance_hops} {incr hops} {
         if {[upstream_of [[$trunk($lane) findITerm A] getNet] $hops] eq $above} { set found 1 }
     }
     if {!$found} {
         utl::error FLW 51 "trunk buffer $lane no longer hangs on the trunk"
     }
     set found 0
-    for {set hops 0} {$hops < 4} {incr hops} {
+    for {set hops 0} {$hops < $clock_balance_hops} {incr hops} {
         if {[upstream_of [[$tap($lane) findITerm A] getNet] $hops] eq [output_of $trunk($lane)]} { set found 1 }
     }
     if {!$found} {
@@ -302,7 +307,7 @@ proc build_pclk_delay {stages} {
     for {set stage 0} {$stage < $stages} {incr stage} {
         set x [expr {$::pclk_x - $stage * $::pclk_delay_pitch}]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::pclk_delay_cell] pclk_delay_$stage]
-        set output [expr {$stage == $stages - 1 ? $::pclk_root : [odb::dbNet_create $block pclk_delay_$stage]}]
+        set output [expr {$stage == $stages - 1 ? $::pclk_root : [odb::dbNet_create $block pclk_delay_${stage}_out]}]
         [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $output
         place_at $buffer $x $::pclk_y
