@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/hdma.toml
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test function model-check picture
+.PHONY: all test function model-check picture signoff
 
 all: place
 
@@ -27,9 +27,17 @@ test:
 
 # Small picture of the placed design for runs/ and the README
 PICTURE ?= runs/placed.png
+PICTURE_DEF ?= $(PLACED_DEF)
 
-picture: $(PLACED_DEF) scripts/layout_image.tcl
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(LAYOUT_DIR)/placed_small.png IMAGE_WIDTH=800 \
+picture: $(PICTURE_DEF) scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PICTURE_DEF) IMAGE_PNG=$(LAYOUT_DIR)/placed_small.png IMAGE_WIDTH=800 \
 	    $(OPENROAD) scripts/layout_image.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@convert $(LAYOUT_DIR)/placed_small.png -colors 64 $(PICTURE)
 	@echo "Picture: $(PICTURE)"
+
+# Whole sign-off of the final layout, then the own checks on it
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
+	exit $$status

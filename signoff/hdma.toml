@@ -36,6 +36,12 @@ what = "latch"
 names = ["scan_lockup_7"]
 reason = "chain 7 runs from pclk flops into clk flops, and the lockup latch holds the last pclk bit for half a cycle"
 
+# APB inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable", "apb_wdata[*]"]
+reason = "apb_addr[1:0] is the byte offset inside a word register, apb_wdata holds no register bit above MODE and the STATUS clear bits, and a transfer is decoded in its first apb_sel cycle and ends on the registered apb_ready, so apb_enable is not needed"
+
 # Resets enter their own domain's synchronizer
 [[crossing]]
 scheme = "reset"
