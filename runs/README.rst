@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. The figures come from the build
 that the commit gives, with ``make`` targets named in each record. Timing is
 at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps setup
-uncertainty, with ideal clocks before the clock tree.
+uncertainty, with ideal clocks before the clock tree. Hold is at the fast
+corner with 50 ps uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +43,14 @@ uncertainty, with ideal clocks before the clock tree.
      - 38,594 placed instances
      - 51.5%
      - `r02_trial_placement.rst <r02_trial_placement.rst>`_
+   * - r03
+     - 52e054d
+     - GDS and a whole sign-off run
+     - +0.73 in the flow, +0.763 at sign-off
+     - 0.00
+     - +0.10 in the flow, +0.084 at sign-off
+     - 2 tracks against the reduced capacity, 0 against the real tracks
+     - 0 router violations, 0 DRC markers at sign-off
+     - 190,270 instances with fill
+     - 51.9%
+     - `r03_first_full_pass.rst <r03_first_full_pass.rst>`_

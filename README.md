@@ -8,30 +8,32 @@ and sends them as zone packets over a credit link to the CSI-2 packetizer. An
 APB port gives the mode, the frame counters and the status. The core runs at
 120 MHz, the APB port at 50 MHz.
 
-<img src="runs/r02_placed.png" width="480" alt="Placed hdma: eight SRAMs in four lane bands on the west side, logic to the east">
+<img src="runs/r03_routed.png" width="480" alt="Routed hdma: eight SRAMs in four lane bands on the west side, logic to the east">
 
-The design is placed, not yet routed. The figures below come from commit
-45f0ea7 (runs r01 and r02 in `runs/`, and the testbench on that commit).
+The design is routed to GDS and has been through one whole sign-off run. It is
+not signed off. The figures below come from commit 52e054d (run r03 in
+`runs/`), except where another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | WNS 0.00 ns, worst +0.24 ns, ideal clocks | r02, placed |
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.763 ns worst slack, both modes | r03, sign-off |
+| Hold, fast corner, 50 ps uncertainty | met | +0.084 ns worst slack | r03, sign-off |
 | Event throughput | 4 events per cycle | 4.000 | testbench run `workload` |
 | Drain of a RAW frame set | at most 2,200 cycles | 2,123 | testbench run `workload` |
-| Size | about 31,000 cells | 29,359 at 32 bins per block | r01 |
-| Outline | 1.5:1 at 54% | 2,523.36 x 1,682.10 um core, 51.5% placed | r02 |
-| One-cycle loops | packer pointer, credit and grant, same-word forward | +2.94, +4.04, +2.21 ns | r02, placed |
-| Scan | eight chains within 1% | 1,370 to 1,371 flops | r02 |
-| Clock skew and insertion delay | 0.6 ns, 2.7 ns | no clock tree yet | open |
-| Idle power, gated flops | 15% of load, 90% of flops | not measured | open |
-| Static IR drop | 3% per rail | not run | open |
-| Hold, routing, DRC, LVS | clean | not run | open |
+| Size | about 31,000 cells | 29,910 synthesized cells at 32 bins per block | r03, sign-off |
+| Outline | 1.5:1 at 54% | 2,529.12 x 1,685.88 um core, 51.9% used | r03 |
+| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.445 ns, 2.277 ns | r03, flow |
+| One-cycle loops | one cycle | +2.87, +4.65, +2.35 ns | r03, own check |
+| Idle power | at most 15% of load | **16.0%** | r03, own check |
+| Gated flops | at least 90% | 99.2% | r03, own check |
+| Static IR drop | 3% per rail | 0.05% VDD, 0.07% VSS | r03, sign-off |
+| Scan | eight chains within 1% | 1,363 to 1,364 flops, shift simulated | r03, own check |
+| DRC, LVS, routing | clean | 0 DRC markers (main and extra rules), LVS and routing clean | r03, sign-off |
 
-Closed so far: the specification and reference model, the RTL at full size,
-the testbench (all twelve runs pass on the RTL, cycle for cycle against the
-model), coverage, and the flow through detailed placement with its floorplan,
-scan and equivalence checks. The design is not signed off: the clock tree,
-routing, the whole sign-off run and the late change are still to come.
+Open items stand in `signoff/pending`: the mutant score (22 of 30, where the
+bar is 26; every survivor was shown unable to change a port within the
+specification) and the idle power. RTL freeze, the hand-off views and the
+late change are still to come.
 
 ## Using it
 
@@ -42,11 +44,14 @@ Make `build/` a link to a folder with room for the layout databases.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that every landing passes: sign-off's lock, design, bench and mutant checks, the model's drain check, synthesis through detailed placement, the floorplan check, the loops, equivalence and the early sign-off run |
+| `make test` | the checks that every landing passes: sign-off's lock, design, bench, coverage and mutant checks, the model's drain check, synthesis through detailed placement, the floorplan check, the loops, equivalence and the early sign-off run |
 | `make place` | synthesis and layout through detailed placement, in `build/flow/layout` |
 | `make synth-units` | cells by unit at 8, 16 and 32 bins per block |
 | `make model-check` | the reference model's drain bound at 8, 16 and 32 bins |
-| `make picture` | a small picture of the placed design |
+| `make gds` | the flow on to the routed and filled layout and its GDS |
+| `make signoff` | the whole sign-off run on the final layout, then the own checks |
+| `make own-checks` | the own checks of the targets that sign-off does not measure |
+| `make picture` | a small picture of a layout |
 
 ## Documents
 
