@@ -54,3 +54,8 @@ corner with 50 ps uncertainty.
      - 190,270 instances with fill
      - 51.9%
      - `r03_first_full_pass.rst <r03_first_full_pass.rst>`_
+
+``signoff.csv`` holds the main figures that the sign-off run compares within
+2%. It is written by the sign-off command itself, with ``--record``, and was
+last written from the final layout of r03 by
+``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench --record``.
