@@ -56,13 +56,15 @@ Findings on the plan
      - high
      - ``clk`` enters just east of the SRAMs, and a placed trunk runs down the
        channel east of the SRAM rows with one tap for each band.
-     - clock skew and insertion script on every routed layout
+     - the clock tree stage's own limits and the own skew and insertion
+       check on every routed layout (run r03: 0.445 ns, 2.277 ns)
    * - R5
      - A core sized at 54% from the first synthesis reaches 57 to 61% after
        scan mapping, the clock tree, hold buffers and repair.
      - medium
      - Size the core from (SRAM area + 1.18 x scan-mapped cell area) / 0.54.
-     - floorplan check on the placed design
+     - floorplan check on the placed design (run r02: 51.5%) and the own
+       utilization check on the final one (run r03: 51.9%)
    * - R6
      - The late change adds three flops in each clock domain to existing
        clock-gate leaves. A leaf that already drives 8 sinks reaches 11, over
@@ -70,7 +72,9 @@ Findings on the plan
      - medium
      - The base tree keeps the leaves of the configuration registers and the
        scheduler's start logic at 5 sinks or fewer.
-     - floorplan and scan check, the late change's own sign-off run
+     - the clock tree stage, which stops on a late-change leaf of more than
+       5 sinks and names those leaves in its report (run r03), and the late
+       change's own sign-off run
    * - R7
      - An all-zero zone opened its packet with the header and left the link
        idle for about 130 cycles while the compressor read the zone.
