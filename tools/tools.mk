@@ -7,7 +7,8 @@ SYNTHESIS := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 
 # Equivalence of the placed netlist with the RTL
-EQUIVALENCE := tclsh tools/eqcheck.tcl
+EQUIVALENCE_SCRIPT := tools/eqcheck.tcl
+EQUIVALENCE := tclsh $(EQUIVALENCE_SCRIPT)
 
 # Cells by unit from a netlist that keeps its modules
 UNIT_CELLS := tclsh tools/unit_cells.tcl
