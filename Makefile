@@ -20,7 +20,7 @@ model-check:
 	model/run_drain_check.sh
 
 # Every check that a landing must pass
-LANDING_CHECKS := function model-check place check-floorplan loops eqcheck early
+LANDING_CHECKS := function model-check place check-floorplan loops equivalence early
 
 test:
 	@scripts/run_checks.sh $(LANDING_CHECKS)

@@ -19,7 +19,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
 FLOW_CASES := $(wildcard tests/cases/flow_*.tcl tests/cases/flow_*.sdc)
 
-.PHONY: synth synth-units floorplan place loops check-floorplan eqcheck early layout-image
+.PHONY: synth synth-units floorplan place loops check-floorplan equivalence early layout-image
 
 # Synthesize the netlist
 synth: $(SYNTH_DIR)/hdma.v
@@ -128,7 +128,7 @@ check-floorplan: $(PLACED_DEF) $(LAYOUT_DIR)/7_detail_place.odb
 	done
 
 # Prove the placed netlist equal to the RTL, scan held off
-eqcheck: $(PLACED_NETLIST) $(SYNTH_DIR)/hdma.v tools/eqcheck.tcl
+equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/hdma.v $(EQUIVALENCE_SCRIPT)
 	@EQ_WORK=$(FLOW_BUILD) EQ_FILES="$(RTL_FILES)" EQ_NETLIST=layout/7_detail_place.v EQ_HINTS=synth/hints \
 	    $(EQUIVALENCE)
 

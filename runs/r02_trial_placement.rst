@@ -5,7 +5,7 @@ r02: trial placement at 32 bins
    :width: 600
 
 The flow ran from synthesis through detailed placement on commit 45f0ea7
-(``make place loops check-floorplan eqcheck``). The picture is made from the
+(``make place loops check-floorplan equivalence``). The picture is made from the
 placed DEF by ``make picture PICTURE=runs/r02_placed.png``.
 
 .. list-table::
