@@ -186,3 +186,91 @@ route: $(LAYOUT_DIR)/10_detail_route.odb
 final: $(LAYOUT_DIR)/12_final.odb
 gds: $(FINAL_GDS)
 routed-image: $(LAYOUT_DIR)/routed.png
+
+# Hand-off views of the final layout
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS_DIR)/hdma.gds $(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_$(corner).lib $(VIEWS_DIR)/hdma_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/hdma_$(mode).sdc)
+VIEW_SCRIPTS := flow/views.tcl flow/common.tcl flow/settings.tcl
+VIEWS_CASES := $(sort $(wildcard tests/cases/views_*.sed))
+
+.PHONY: views views-cases
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).sdc)
+views: $(VIEWS_WORK)/check.done
+
+# Run one session of the layout tool on the final layout
+define run_view
+	@mkdir -p $(VIEWS_WORK)
+	@echo "Views: $(1)"
+	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) $(2) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$(3).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(3).log; exit 1; }
+	@grep -h "^Views: \|^worst slack\|^\[WARNING" $(VIEWS_WORK)/$(3).log || true
+endef
+
+# Copy the constraints with the common file inlined and no input drive
+# The views take no driving cell, so that no arc of a timing model counts the clock port's.
+$(VIEWS_WORK)/%.sdc: constraints/hdma_%.sdc constraints/hdma_common.sdc
+	@mkdir -p $(VIEWS_WORK)
+	@sed -e '/^source constraints\/hdma_common.sdc$$/{r constraints/hdma_common.sdc' -e 'd}' $< | sed '/set_driving_cell/d' > $@
+	@if grep -q "set_driving_cell\|hdma_common" $@ || ! grep -q "^set_load" $@; then \
+	    echo "Views: $@ still drives its inputs or lacks the common constraints"; rm -f $@; exit 1; fi
+	@echo "Views: $@ from $< without set_driving_cell"
+
+# Write one corner's timing model and parasitics in a session of its own
+# With several corners loaded the fast model takes the slow corner's delays.
+$(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(LAYOUT_DIR)/12_final.odb $(VIEW_SCRIPTS) $(VIEWS_WORK)/func.sdc
+	$(call run_view,timing model and parasitics at the $* corner,VIEW=timing VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/func.sdc,timing_$*)
+
+# Write each mode's constraints after the tree
+$(VIEWS_DIR)/hdma_%.sdc: $(LAYOUT_DIR)/12_final.odb $(VIEW_SCRIPTS) $(VIEWS_WORK)/%.sdc
+	$(call run_view,constraints of $*,VIEW=constraints VIEW_MODE=$* LAYOUT_SDC=$(VIEWS_WORK)/$*.sdc,constraints_$*)
+
+# Write the abstract and both netlists
+$(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v &: $(LAYOUT_DIR)/12_final.odb $(VIEW_SCRIPTS)
+	$(call run_view,abstract and netlists,VIEW=abstract,abstract)
+
+# Copy the streamed layout
+$(VIEWS_DIR)/hdma.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	@cp $< $@
+	@echo "Views: copied $< to $@"
+
+# Read every view back without the kit's libraries
+$(VIEWS_WORK)/check.done: $(VIEW_FILES) $(FINAL_DEF)
+	@echo "Views: read-back of every view"
+	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) VIEW=check $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1; \
+	    status=$$?; grep -h "^Views: \|^FAIL \|ERROR" $(VIEWS_WORK)/check.log; \
+	    [ $$status -eq 0 ] || echo "Views: read-back failed, see $(VIEWS_WORK)/check.log"; exit $$status
+	@touch $@
+
+# See the read-back fail on each bad view
+# A case is a sed script that spoils the view named on its view line.
+views-cases: $(VIEWS_WORK)/check.done
+	@[ -n "$(VIEWS_CASES)" ] || { echo "Views cases: none found in tests/cases"; exit 1; }
+	@missed=""; \
+	for case in $(VIEWS_CASES); do \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    file=$$(sed -n 's/^# view: //p' $$case); \
+	    work=$(VIEWS_WORK)/cases/$$(basename $$case .sed); \
+	    rm -rf $$work; mkdir -p $$work; \
+	    for view in $(VIEW_FILES); do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$view) $$work/; done; \
+	    rm -f $$work/$$file; \
+	    sed -f $$case $(VIEWS_DIR)/$$file > $$work/$$file; \
+	    if [ -z "$$expected" ] || [ -z "$$file" ] || cmp -s $(VIEWS_DIR)/$$file $$work/$$file; then \
+	        echo "Case $$case: spoils nothing or names no view and expectation"; missed="$$missed $$case"; continue; \
+	    fi; \
+	    LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$$work VIEW=check $(LAYOUT) flow/views.tcl > $$work/check.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$expected:" $$work/check.log; then \
+	        echo "Case $$case: $$(grep -m1 "^FAIL $$expected:" $$work/check.log)"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, $$expected expected), see $$work/check.log"; \
+	        missed="$$missed $$case"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "Views cases not caught:$$missed"; exit 1; fi; \
+	echo "Views cases: all $(words $(VIEWS_CASES)) fail as they should"

@@ -15,6 +15,9 @@ set slow_libs [list \
 set fast_libs [list \
     $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+    $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
