@@ -73,13 +73,15 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # Hand every clk sink to the tap of its band
-# The SRAM clock gates come off the tree here and get their own branches later.
+# Each bank's gate comes off the tree here. It is placed beside its trunk
+# buffer and drives the bank's branch, built later, to the SRAM port gates.
 foreach term $clk_sinks {
     set inst [$term getInst]
     set gated [$inst findITerm GCLK]
-    if {$gated ne "NULL" && [regexp {u_lane(\d+)\W+u_bank(\d+)\W+u_(read|write)_gate} [$inst getName] -> lane bank]} {
+    if {$gated ne "NULL" && [regexp {u_lane(\d+)\W+u_bank(\d+)\W+u_bank_gate} [$inst getName] -> lane bank]} {
         $term disconnect
-        lappend sram_gates($lane,$bank) $inst
+        set bank_gate($lane,$bank) $inst
+        set sram_gates($lane,$bank) [lmap sink [sinks_of [$gated getNet]] { $sink getInst }]
         continue
     }
     lassign [$inst getLocation] x y
@@ -87,6 +89,20 @@ foreach term $clk_sinks {
     $term connect [output_of $tap([band_of [microns $y]])]
 }
 puts "Clock: [llength $clk_sinks] clk sinks handed to the band taps"
+
+# Move each bank gate beside its band's trunk buffer
+# The gates stay off the clock until the tree below the taps is built, so
+# that the tree builder neither buffers the trunk for them nor builds their branches.
+foreach key [lsort [array names bank_gate]] {
+    lassign [split $key ,] lane bank
+    set gate_y 0.0
+    foreach gate $sram_gates($key) {
+        set gate_y [expr {$gate_y + [microns [lindex [$gate getLocation] 1]] / [llength $sram_gates($key)]}]
+    }
+    place_at $bank_gate($key) [expr {$trunk_x + $bank_gate_offset}] $gate_y
+    puts [format "Clock: bank gate of lane %d bank %d beside the trunk at y %.1f, over %d SRAM port gates" \
+        $lane $bank $gate_y [llength $sram_gates($key)]]
+}
 
 # Put the late change's registers on small leaves of their own
 set leaf_index 0
@@ -202,7 +218,7 @@ set register_mean [dict get $arrivals mean]
 puts [format "Clock: clk registers %.3f to %.3f ns, mean %.3f ns, before the SRAM branches" \
     [dict get $arrivals min] [dict get $arrivals max] $register_mean]
 
-# Build one branch a bank from the band's trunk net to its two SRAM clock gates
+# Build one branch a bank from its bank gate to its two SRAM port gates
 # Each branch is a chain of buffers along the logic strip, lengthened until
 # the SRAM clock pins arrive the specification's lead ahead of the register mean.
 proc build_branch {lane bank stages} {
@@ -222,13 +238,14 @@ proc build_branch {lane bank stages} {
         set gate_x [expr {$gate_x + [microns $x] / [llength $gates]}]
         set gate_y [expr {$gate_y + [microns $y] / [llength $gates]}]
     }
-    set input [output_of $::trunk($lane)]
+    set input [[$::bank_gate($lane,$bank) findITerm GCLK] getNet]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set x [expr {$::trunk_x + ($gate_x - $::trunk_x) * $stage / double($stages)}]
         set buffer [add_buffer sram_branch_${lane}_${bank}_$stage $::clock_branch_cell $input $x $gate_y]
         set input [output_of $buffer]
     }
     foreach gate $gates {
+        [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $input
     }
 }
@@ -248,10 +265,23 @@ proc sram_arrival {lane bank} {
 }
 
 set target [expr {$register_mean - $sram_clock_lead}]
+# Hang each bank gate on its band's trunk buffer
+foreach key [array names bank_gate] {
+    [$bank_gate($key) findITerm CLK] connect [output_of $trunk([lindex [split $key ,] 0])]
+}
+
+# Start each branch with one repeater for every pitch of its length
+# A shorter chain is slower, not faster, because the wire's delay then grows
+# with the square of each span.
 foreach key [array names sram_gates] {
-    set stages($key) 1
-    set best($key) {1 1e9}
-    build_branch {*}[split $key ,] 1
+    set length 0.0
+    foreach gate $sram_gates($key) {
+        set length [expr {$length + abs($trunk_x - [microns [lindex [$gate getLocation] 0]]) / [llength $sram_gates($key)]}]
+    }
+    set stages($key) [expr {max(1, round($length / $clock_branch_pitch))}]
+    set best($key) [list $stages($key) 1e9]
+    build_branch {*}[split $key ,] $stages($key)
+    puts [format "Clock: SRAM branch %s of %.0f um starts with %d buffers" $key $length $stages($key)]
 }
 for {set round 0} {$round < $clock_tuning_rounds} {incr round} {
     global_connect

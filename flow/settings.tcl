@@ -95,6 +95,8 @@ set signal_layer_limits {Metal1 Metal5}
 set clock_trunk_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set clock_branch_cell sg13g2_buf_4
+# Bank gates stand just east of the taps, at the root of their SRAM branches.
+set bank_gate_offset 20.0
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_size 8
 set clock_max_skew 0.4
@@ -105,6 +107,7 @@ set clock_insertion_limit 2.7
 set clock_max_slew 0.22
 set sram_clock_lead 0.3
 set sram_branch_stages_max 16
+set clock_branch_pitch 130.0
 # SRAM branches and the pclk delay are tuned in buffer stages of about 0.1 ns.
 set clock_stage_delay 0.1
 set clock_tuning_rounds 8

@@ -12,22 +12,37 @@ module hdma_sram (
   input  logic [31:0] write_mask
 );
 
+  logic        bank_enable;
+  logic        bank_clk;
   logic        read_clk;
   logic        write_clk;
   logic        capture_clk;
   logic        read_pending;
   logic [31:0] read_data;
 
+  // Gate the bank's branch while neither port is used
+  // The branch leaves the clock trunk far from the SRAMs and is lengthened to
+  // reach them early, so this gate sits at the trunk and keeps that whole
+  // branch still while the bank idles.
+  assign bank_enable = read_enable | write_enable;
+
+  hdma_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // Gate each port clock per access
   hdma_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (read_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   hdma_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
