@@ -210,8 +210,12 @@ detailed_placement
 # Time against the tree
 # The port budgets now count from the registers' mean arrival, and the SRAM
 # branches are judged in the same timing.
+# The second reading in this session replaces each port's -max while the
+# -min of the first, counted from the ideal edge, still stands, and the timer
+# warns that the -min lies over the -max (STA-3438). The -min is replaced one
+# line later, and the stages that read the constraints once never see it.
 set ::clock_tree_built 1
-read_constraints $tree_sdc_notes
+read_constraints {STA-3438}
 estimate_on_routes
 set arrivals [sink_arrivals clk]
 set register_mean [dict get $arrivals mean]

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-open_stage_corners 9_global_route $tree_sdc_notes
+open_stage_corners 9_global_route
 set_route_layers
 set_thread_count $route_threads
 

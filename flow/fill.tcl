@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 10_detail_route $tree_sdc_notes
+open_stage 10_detail_route
 
 # Fill the gaps in the rows
 filler_placement $fill_cells

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-open_stage_corners 11_fill $tree_sdc_notes
+open_stage_corners 11_fill
 set_route_layers
 
 # Check placement, grid, antennas and routes once more

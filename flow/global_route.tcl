@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-open_stage_corners 8_cts $tree_sdc_notes
+open_stage_corners 8_cts
 
 set_route_layers
 set_extraction_rules_file $extraction_rules

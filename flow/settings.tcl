@@ -140,10 +140,6 @@ set setup_margin 0.0
 set extraction_rules $kit_platform/rcx_patterns.rules
 
 # Constraints after the tree
-# With port delays counted from a register at the clock mean, the timer reads
-# each port's -min against its -max (STA-3438); the constraints are the ones
-# sign-off reads, so the message is listed in the log and passed over.
-set tree_sdc_notes {STA-3438}
 
 # Global routing
 # Capacity kept back by layer, light because the 30 um channel between the

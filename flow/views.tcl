@@ -27,7 +27,7 @@ proc open_final {corner {spef ""}} {
         read_spef $spef
     }
     set ::clock_tree_built 1
-    read_constraints $::tree_sdc_notes
+    read_constraints
 }
 
 # Stop on a view file that is missing or empty

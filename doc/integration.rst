@@ -1,0 +1,155 @@
+Queluz-HDMA integration
+=======================
+
+``hdma`` is one hardened block of the logic tier, with one instance on the
+chip. You place it as a macro between the TDC array to the north and the CSI-2
+packetizer to the east, feed its supplies from TopMetal2 and close timing at
+the top with the views below. The ports, registers and protocols are given in
+the interface document, and the cycle rules in the specification.
+
+Placement and pins
+------------------
+
+The block is a rectangle of 2,549.28 by 1,708.56 um (a core of 2,529.12 by
+1,685.88 um inside a ring of 10.08 um east and west and 11.34 um north and
+south). Its pins keep to the sides that face their partners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer
+   * - North
+     - ``clk``, ``ev_valid``, ``ev_zone``, ``ev_bin``, ``frame_sync``
+     - Metal4
+   * - East
+     - ``link_data``, ``link_valid``, ``link_sop``, ``link_eop``,
+       ``link_credit``
+     - Metal3
+   * - South
+     - APB, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - Metal4
+   * - West
+     - none
+     -
+
+Signals inside the block use Metal1 to Metal5. The supply grid uses Metal5 and
+TopMetal1, and ``VDD`` and ``VSS`` are pins on the vertical TopMetal1 straps.
+Nothing in the block is drawn on TopMetal2, so you can run the chip's grid over
+it and drop vias onto the TopMetal1 straps. Keep the chip's own TopMetal2 lines
+5 um apart where one is wider than 5 um and they run side by side for more than
+50 um (the kit's TM2.bR).
+
+Supplies and IR drop
+--------------------
+
+The static IR drop limit of 3% per rail is shared between the block and the
+chip, since their drops add. Sign-off feeds the block at its own TopMetal1
+pins and finds 0.05% on ``VDD`` and 0.07% on ``VSS`` (run r03), so nearly the
+whole budget is left to the chip's grid down to those pins.
+
+Clocks and modes
+----------------
+
+``clk`` (120 MHz) and ``pclk`` (50 MHz) are asynchronous to each other.
+Inside the block ``clk`` reaches its registers about 2.2 ns after the pin and
+``pclk`` is delayed to the same mean, so that in scan shift, where the tester
+drives both from one 25 MHz source in phase, the crossings between them hold.
+The port delays of the constraints count from that mean arrival, so the
+budgets of the specification apply at the pins.
+
+Scan uses eight chains between ``scan_in[i]`` and ``scan_out[i]``, shifted
+with ``scan_en`` high. ``test_mode`` must be held high during test, which
+bypasses the reset synchronizers, and low in use. In functional use tie both
+low.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+synchronizer in their own domain. Each must stay low for at least the length
+that the specification gives in cycles of both clocks. Either reset alone
+leaves the other domain working, as the interface document describes.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/flow/views``
+and reads each of them back. Make remakes only the views whose layout or
+script has changed, and runs the layout flow first if the final layout is older
+than its sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``hdma.gds``
+     - layout, a copy of the final GDS, top cell ``hdma``
+   * - ``hdma.lef``
+     - abstract, macro ``hdma`` of class BLOCK
+   * - ``hdma_slow.lib``, ``hdma_typ.lib``, ``hdma_fast.lib``
+     - timing model of each corner, cell ``hdma`` in library ``hdma_CORNER``
+   * - ``hdma_slow.spef``, ``hdma_typ.spef``, ``hdma_fast.spef``
+     - extracted parasitics on which each corner's model was timed
+   * - ``hdma.v``
+     - netlist without the fill cells
+   * - ``hdma_pg.v``
+     - netlist with the ``VDD`` and ``VSS`` connections and every cell, fill
+       included
+   * - ``hdma_func.sdc``, ``hdma_shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+Each corner's model is written in a layout session of its own, with only that
+corner's libraries loaded, because with several corners loaded the fast model
+takes the slow corner's delays and hides hold misses at the level above. The
+models are written from the functional constraints without their
+``set_driving_cell`` line, so that no arc counts the clock port's driver. They
+hold the clock tree's delays, the 5% derates and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Process, voltage, temperature
+     - Cell Liberty
+     - SRAM Liberty
+   * - slow
+     - slow, 1.08 V, 125 C
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C``
+   * - typ
+     - typical, 1.20 V, 25 C
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C``
+   * - fast
+     - fast, 1.32 V, -40 C
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C``
+
+Note that the kit gives the fast SRAM view at -55 C, and the model takes the
+cells' conditions. The platform has one set of extraction rules and no RC
+corners, so the three SPEF files describe the same wires.
+
+The following ports have no arc in the models: ``apb_enable``,
+``apb_addr[1:0]`` and ``apb_wdata[31:2]``, which drive no register, and
+``scan_en`` and ``test_mode``, which the functional mode holds low. There is no
+model of the scan shift mode. The timing model also leaves out the path
+exceptions between ``clk`` and ``pclk`` (a bound of one core period on every
+crossing), so it can be tighter than the block's own timing there.
+
+The read-back fails when a model lacks a port of the final DEF, a supply pin, a
+clock-to-output arc on an output, or a setup or hold arc on a sampled input,
+when its voltage and temperature differ from its corner's, or when the delay of
+``link_valid`` does not fall from slow to typ to fast. It also fails on an
+abstract whose size, ports or supply layer differ from the layout or that uses
+TopMetal2, on a netlist whose ports differ from the DEF, and on constraints
+that lack a clock or drive their inputs. ``make views-cases`` spoils one view
+at a time (``tests/cases/views_*.sed``) and passes only when the read-back
+fails on each.
+
+The models were not compared with flat timing of the block in a chip netlist,
+the abstract was not placed or routed at a level above, and the SPEF and SDC
+files were not read by another tool.
