@@ -615,6 +615,12 @@ block slots and the plane selection. At the first synthesis (run r01) the
 block had 19,392 cells at 8 bins, 22,772 at 16 and 29,359 at 32, against the
 planned 31,000, so ``BLOCK_BINS`` is 32. The drain bound holds at every size.
 
+The RTL is frozen at commit 4caee64 (run r04), with 30,031 synthesized cells
+and 10,908 registers. Its outline at 54% utilization and 1.5:1 is a core of
+2,529.12 by 1,685.88 um (4,263,793 um2) in a die of 2,549.28 by 1,708.56 um
+(4,355,598 um2). After freeze an RTL change needs a reason from a sign-off
+report, a review or a failing test.
+
 Power and test
 --------------
 

@@ -54,8 +54,19 @@ corner with 50 ps uncertainty.
      - 190,270 instances with fill
      - 51.9%
      - `r03_first_full_pass.rst <r03_first_full_pass.rst>`_
+   * - r04
+     - 1865fcb
+     - GDS, a whole sign-off run, views, RTL freeze
+     - +0.76 in the flow, +0.477 at sign-off
+     - 0.00
+     - +0.09 in the flow, +0.081 at sign-off
+     - 1 track against the reduced capacity, 0 edges short of tracks
+     - 0 router violations, 0 DRC markers at sign-off
+     - 191,277 instances with fill
+     - 52.0%
+     - `r04_bank_gates.rst <r04_bank_gates.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
-last written from the final layout of r03 by
-``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench --record``.
+last written from the final layout of r04 by
+``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench,exceptions,constrained --record``.
