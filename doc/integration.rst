@@ -47,7 +47,7 @@ Supplies and IR drop
 
 The static IR drop limit of 3% per rail is shared between the block and the
 chip, since their drops add. Sign-off feeds the block at its own TopMetal1
-pins and finds 0.05% on ``VDD`` and 0.07% on ``VSS`` (run r03), so nearly the
+pins and finds 0.047% on ``VDD`` and 0.074% on ``VSS`` (run r04), so nearly the
 whole budget is left to the chip's grid down to those pins.
 
 Clocks and modes

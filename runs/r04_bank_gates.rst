@@ -130,7 +130,7 @@ The whole run took 36 minutes at 8 cores. Its verdict lines:
 
 Figures of the run: setup +0.477 ns and hold +0.081 ns over both modes and
 every corner, 16.58 mW under the workload at the typical corner (SRAMs
-included), IR drop 0.074% (0.89 mV), 0 DRC markers with the main and the extra
+included), IR drop 0.047% on VDD and 0.074% on VSS (0.89 mV), 0 DRC markers with the main and the extra
 rules, lines 100% and branches 99.7% covered, control mutants 95%.
 
 The record check compares a run with ``runs/signoff.csv``, which still held

@@ -29,7 +29,7 @@ from commit 1865fcb (run r04 in `runs/`), except where another run is named.
 | One-cycle loops | one cycle | +3.06, +4.57, +2.26 ns | r04, own check |
 | Idle power | at most 15% of load | 13.0% (1.614 of 12.423 mW) | r04, own check |
 | Gated flops | at least 90% | 99.2% | r04, own check |
-| Static IR drop | 3% per rail | 0.074% | r04, sign-off |
+| Static IR drop | 3% per rail | 0.047% VDD, 0.074% VSS | r04, sign-off |
 | Scan | eight chains within 1% | 1,363 to 1,364 flops, shift simulated | r04, own check |
 | DRC, LVS, routing | clean | 0 DRC markers (main and extra rules), LVS and routing clean | r04, sign-off |
 
