@@ -21,10 +21,26 @@ FLOW_CASES := $(wildcard tests/cases/flow_*.tcl tests/cases/flow_*.sdc)
 
 .PHONY: synth synth-units floorplan place loops check-floorplan equivalence early layout-image
 
+# Stamp the sources of each step by their content
+# A stamp is written again only when a checksum of its sources changes, so a
+# checkout or a save that leaves every file's content as it was reruns nothing.
+SUMS_DIR := $(FLOW_BUILD)/sums
+
+define source_stamp
+$(SUMS_DIR)/$(1).sum: FORCE
+	@mkdir -p $(SUMS_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesize the netlist
 synth: $(SYNTH_DIR)/hdma.v
 
-$(SYNTH_DIR)/hdma.v: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
+$(eval $(call source_stamp,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC)))
+$(SYNTH_DIR)/hdma.v: $(SUMS_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis: $(words $(RTL_FILES)) files into $@"
 	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
@@ -54,25 +70,32 @@ define run_stage
 	@grep -h "^Floorplan: core\|^Scan: \|^Pins: \|^Supplies: \|^Macros: \|^Constraints: \|^worst slack\|^wns\|^tns\|^Design area" $(LAYOUT_DIR)/$(1).log || true
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/hdma.v flow/floorplan.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/hdma.v $(SUMS_DIR)/1_floorplan.sum
 	$(call run_stage,1_floorplan,floorplan)
 
-$(LAYOUT_DIR)/2_scan_replace.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,2_scan_replace,flow/scan_replace.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/2_scan_replace.odb: $(LAYOUT_DIR)/1_floorplan.odb $(SUMS_DIR)/2_scan_replace.sum
 	$(call run_stage,2_scan_replace,scan_replace)
 
-$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_scan_replace.odb flow/pins.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,3_pins,flow/pins.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_scan_replace.odb $(SUMS_DIR)/3_pins.sum
 	$(call run_stage,3_pins,pins)
 
-$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_pins.odb flow/pdn.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,4_pdn,flow/pdn.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_pins.odb $(SUMS_DIR)/4_pdn.sum
 	$(call run_stage,4_pdn,pdn)
 
-$(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,5_global_place,flow/global_place.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_pdn.odb $(SUMS_DIR)/5_global_place.sum
 	$(call run_stage,5_global_place,global_place)
 
-$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,6_scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb $(SUMS_DIR)/6_scan_stitch.sum
 	$(call run_stage,6_scan_stitch,scan_stitch)
 
-$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(eval $(call source_stamp,7_detail_place,flow/detail_place.tcl $(FLOW_COMMON)))
+$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb $(SUMS_DIR)/7_detail_place.sum
 	$(call run_stage,7_detail_place,detail_place)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail_place.odb
@@ -147,19 +170,24 @@ $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
 # Clock tree, routing and the final layout
 FLOW_ROUTE := $(FLOW_COMMON) flow/reports.tcl
 
-$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb flow/cts.tcl $(FLOW_ROUTE)
+$(eval $(call source_stamp,8_cts,flow/cts.tcl $(FLOW_ROUTE)))
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb $(SUMS_DIR)/8_cts.sum
 	$(call run_stage,8_cts,cts)
 
-$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_ROUTE)
+$(eval $(call source_stamp,9_global_route,flow/global_route.tcl $(FLOW_ROUTE)))
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_cts.odb $(SUMS_DIR)/9_global_route.sum
 	$(call run_stage,9_global_route,global_route)
 
-$(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_ROUTE)
+$(eval $(call source_stamp,10_detail_route,flow/detail_route.tcl $(FLOW_ROUTE)))
+$(LAYOUT_DIR)/10_detail_route.odb: $(LAYOUT_DIR)/9_global_route.odb $(SUMS_DIR)/10_detail_route.sum
 	$(call run_stage,10_detail_route,detail_route)
 
-$(LAYOUT_DIR)/11_fill.odb: $(LAYOUT_DIR)/10_detail_route.odb flow/fill.tcl $(FLOW_ROUTE)
+$(eval $(call source_stamp,11_fill,flow/fill.tcl $(FLOW_ROUTE)))
+$(LAYOUT_DIR)/11_fill.odb: $(LAYOUT_DIR)/10_detail_route.odb $(SUMS_DIR)/11_fill.sum
 	$(call run_stage,11_fill,fill)
 
-$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/11_fill.odb flow/final.tcl $(FLOW_ROUTE)
+$(eval $(call source_stamp,12_final,flow/final.tcl $(FLOW_ROUTE)))
+$(LAYOUT_DIR)/12_final.odb: $(LAYOUT_DIR)/11_fill.odb $(SUMS_DIR)/12_final.sum
 	$(call run_stage,12_final,final)
 
 FINAL_DEF := $(LAYOUT_DIR)/12_final.def
@@ -167,7 +195,8 @@ FINAL_GDS := $(LAYOUT_DIR)/12_final.gds
 $(FINAL_DEF): $(LAYOUT_DIR)/12_final.odb ;
 
 # Stream the routed DEF with the cells' and SRAMs' own layouts
-$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py scripts/gds_inputs.tcl flow/settings.tcl
+$(eval $(call source_stamp,gds,scripts/merge_gds.py scripts/gds_inputs.tcl flow/settings.tcl))
+$(FINAL_GDS): $(FINAL_DEF) $(SUMS_DIR)/gds.sum
 	@echo "GDS: $@"
 	@eval $$(tclsh scripts/gds_inputs.tcl) && $(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) \
 	    --tech "$$layout_tech" $$lef_args $$gds_args $$forbid_args --out $@ \
