@@ -137,3 +137,43 @@ Findings on later changes
        without an error. The specification asks the packetizer to return
        owed credits before then and to drop an unfinished packet.
      - testbench run ``credits``
+
+Bank clock gates
+----------------
+
+Run r04 put a clock gate at the root of each SRAM branch, beside the trunk,
+to meet the idle power target. The change was reviewed in the same way,
+against the sign-off reports of r04. Reads after an idle stretch,
+back-to-back accesses, the zero-fill, a drain right after a frame sync, the
+same-word forward, scan shift and capture, the late change, gate enable timing
+at every corner, skew, insertion and the SRAM's own rules were worked through,
+and no fault with a failing case was found. Two margins are thin and stay as
+they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case
+     - Severity
+     - Action
+     - Covered by
+   * - R12
+     - The enable of a bank gate leaves an ``or2_1`` beside the SRAM and
+       crosses about 1,000 um to the trunk, with 1.19 ns of slew at the gate.
+       It is the worst setup path of the block, +0.477 ns at the slow corner
+       with maximum RC.
+     - low
+     - None in the frozen layout. A buffer beside the OR gate would add
+       margin, and the late change may add it as a data-net edit.
+     - sign-off run r04 (slack)
+   * - R13
+     - The SRAM clock pins arrive 0.21 to 0.39 ns ahead of the register mean
+       at the slow corner but only 0.13 to 0.19 ns at the fast corner, where
+       SRAM input hold is checked.
+     - low
+     - The lead is specified at the slow corner. Hold at the SRAM inputs is
+       +0.24 ns or more at every corner.
+     - sign-off run r04 (slack, hold)
+

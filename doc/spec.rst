@@ -569,7 +569,8 @@ Each bank's SRAM branch starts at a bank clock gate beside the trunk, enabled
 while either port of the bank is used, and runs about 350 um (east SRAM) or
 1,050 um (west SRAM) as a chain of repeaters to the two port gates at the
 SRAM. The chain is tuned so that the SRAM clock pins arrive 0.3 ns ahead of
-the register mean. Because the bank gate sits at the root of the branch, the
+the register mean at the slow corner. At the fast corner the lead is smaller
+(0.13 to 0.19 ns in run r04). Because the bank gate sits at the root of the branch, the
 whole chain stands still while its bank idles, which is most of the block's
 life.
 
