@@ -35,10 +35,11 @@ picture: $(PICTURE_DEF) scripts/layout_image.tcl
 	@convert $(LAYOUT_DIR)/placed_small.png -colors 64 $(PICTURE)
 	@echo "Picture: $(PICTURE)"
 
-# Whole sign-off of the final layout, then the own checks on it and the views
+# Whole sign-off of the final layout, then the own checks on it, their bad cases and the views
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
+	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory views views-cases || status=1; \
 	exit $$status

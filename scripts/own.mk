@@ -82,7 +82,8 @@ own-gds:
 # A TopMetal2 case edits the design's GDS, or the DEF streamed to GDS where there is none yet.
 OWN_CASE_GDS = $(if $(wildcard $(GDS)),$(GDS),$(OWN_WORK)/$(DESIGN_STAGE).gds)
 
-own-cases: own-activity $(if $(wildcard $(GDS)),,own-gds)
+# own-clock extracts the unchanged layout first, for the clock and power cases to read.
+own-cases: own-activity own-clock $(if $(wildcard $(GDS)),,own-gds)
 	@mkdir -p $(OWN_WORK)/cases
 	@missed=""; \
 	for case in $(OWN_CASES); do \

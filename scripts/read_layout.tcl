@@ -70,8 +70,14 @@ proc load_parasitics {check def} {
     }
 
     # Extract once for each DEF and keep the SPEF beside the other results
+    # A case has already spoiled the design, so it only reads the SPEF of the
+    # unchanged layout and never writes it.
     set spef $::env(OWN_WORK)/[file rootname [file tail $def]].spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $def]} {
+    set stale [expr {![file exists $spef] || [file mtime $spef] < [file mtime $def]}]
+    if {$stale && [info exists ::env(OWN_CASE)] && $::env(OWN_CASE) ne ""} {
+        own_fail $check "no SPEF of the unchanged layout in $spef for the case to read"
+    }
+    if {$stale} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
         write_spef $spef

@@ -60,7 +60,7 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make synth-units` | cells by unit at 8, 16 and 32 bins per block |
 | `make model-check` | the reference model's drain bound at 8, 16 and 32 bins |
 | `make gds` | the flow on to the routed and filled layout and its GDS |
-| `make signoff` | the whole sign-off run on the final layout, then the own checks and the views |
+| `make signoff` | the whole sign-off run on the final layout, then the own checks, their bad cases and the views |
 | `make views` | the hand-off views: GDS, LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of each mode, read back |
 | `make own-cases`, `make views-cases` | the own checks and the view read-back, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
