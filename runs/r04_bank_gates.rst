@@ -140,6 +140,14 @@ written again from this layout by
 (20 figures). The mutant score stays open in ``signoff/pending``, with the
 seven survivors of this draw.
 
+A clean checkout of commit bb73682 then ran ``make signoff`` in 40 minutes:
+synthesis and layout gave the same ``12_final.def`` as above, and the run
+ended with ``SIGNOFF OPEN hdma (not signed off): 28 passed; open: mutants``,
+the record check passing against the new ``runs/signoff.csv``. All eight own
+checks passed and the six spoiled views failed their read-back. That commit's
+``make signoff`` did not yet run the own checks' bad cases; they were run on
+this layout by ``make own-cases`` and all ten failed as they should.
+
 Own checks
 ----------
 
