@@ -14,8 +14,10 @@ The design is routed to GDS, its RTL is frozen, and the hand-off views are
 made by `make views`. It is not signed off. The whole sign-off run passed
 every check but two: the mutant score, which stays open, and the record check,
 whose reference figures in `runs/signoff.csv` were still those of r03 and were
-written again from this layout. The figures below come
-from commit 1865fcb (run r04 in `runs/`), except where another run is named.
+written again from this layout. `make signoff` on a clean checkout of
+bb73682 rebuilt the same layout and ended with SIGNOFF OPEN, the mutant score
+its only open item. The figures below come from commit 1865fcb (run r04 in
+`runs/`), except where another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
