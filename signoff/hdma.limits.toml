@@ -84,3 +84,10 @@ min = 4.0
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 2200
+
+# Outline at RTL freeze: a 1.5:1 die whose core holds the SRAMs and the final
+# cells at 54% utilization (1,205,201 um2 of SRAM and about 1,011,000 um2 of
+# cells at freeze need a core of about 4,104,000 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 4200000
