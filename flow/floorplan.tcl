@@ -32,16 +32,22 @@ foreach inst [$block getInsts] {
 
 # Size the core for the final utilization
 # The core holds the SRAMs and the scan-mapped cells grown by the tree and repair,
-# at the target utilization, in a rectangle 1.5 times as wide as high.
+# at the target utilization. The die around it is 1.5 times as wide as high:
+# its height solves (ratio * H - 2 * margin_x) * (H - 2 * margin_y) = core area.
 set core_area [expr {($sram_area + $cell_area_growth * $cell_area) / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+set linear [expr {2 * $core_margin_x + 2 * $aspect_ratio * $core_margin_y}]
+set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
+set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
 puts [format "Floorplan: SRAM area %.0f um2, scan-mapped cell area %.0f um2" $sram_area $cell_area]
 puts [format "Floorplan: core %.2f x %.2f um for %.0f um2" $core_width $core_height $core_area]
+puts [format "Floorplan: die %.2f x %.2f um, %.0f um2, %.4f:1" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 # Make die, core and rows
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]

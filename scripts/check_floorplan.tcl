@@ -59,17 +59,20 @@ set cell_area 0.0
 foreach inst $cells {
     set cell_area [expr {$cell_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
+# The placed design has no tree or hold buffers yet, so only the ceiling binds here.
 set utilization [expr {($macro_area + $cell_area) / ($core_width * $core_height)}]
-set ratio [expr {$core_width / $core_height}]
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
 set faults {}
-if {$utilization > $target_utilization} {
-    lappend faults [format "utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {$utilization > $target_utilization + $utilization_tolerance} {
+    lappend faults [format "utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] \
+        [expr {100 * ($target_utilization + $utilization_tolerance)}]]
 }
-if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
-    lappend faults [format "core is %.3f:1, not %.2f:1" $ratio $aspect_ratio]
+if {abs($ratio - $aspect_ratio) > 0.001 * $aspect_ratio} {
+    lappend faults [format "die is %.4f:1, not %.2f:1" $ratio $aspect_ratio]
 }
-verdict utilization $faults [format "core %.2f x %.2f um, %.1f%% used, %.1f%% allowed" \
-    $core_width $core_height [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+verdict utilization $faults [format "core %.2f x %.2f um, %.1f%% used, %.1f%% allowed, die %.4f:1" \
+    $core_width $core_height [expr {100 * $utilization}] [expr {100 * ($target_utilization + $utilization_tolerance)}] $ratio]
 
 # Check SRAM orientation and lane bands
 set band_height [expr {$core_height / $lane_count}]

@@ -4,8 +4,6 @@ import re
 import subprocess
 import sys
 
-LIMIT = 0.54
-
 
 def fail(message):
     print(f"FAIL utilization: {message}")
@@ -89,11 +87,14 @@ parser.add_argument("--case", default="")
 arguments = parser.parse_args()
 
 # Take the LEFs that the layout was made with
-settings = subprocess.run(["tclsh"], input='source flow/settings.tcl; puts "$tech_lef $cell_lef $sram_lef"',
+settings = subprocess.run(["tclsh"], input='source flow/settings.tcl; puts "$tech_lef $cell_lef $sram_lef"; '
+                          'puts "$target_utilization $utilization_tolerance"',
                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-if settings.returncode != 0:
+lines = settings.stdout.strip().splitlines()
+if settings.returncode != 0 or len(lines) != 2 or len(lines[1].split()) != 2:
     fail(f"flow/settings.tcl could not be read: {settings.stdout.strip()}")
-sizes, classes = read_lef(settings.stdout.split())
+sizes, classes = read_lef(lines[0].split())
+target, tolerance = (float(value) for value in lines[1].split())
 design = read_def(arguments.def_file)
 print(f"Utilization: read {arguments.def_file}, {len(design['rows'])} rows and {len(design['components'])} components")
 
@@ -144,7 +145,9 @@ utilization = (cell_area + macro_area) / core
 print(f"Utilization: core {right - left:.2f} x {top - bottom:.2f} um, {core:.0f} um2")
 print(f"Utilization: {cells} cells {cell_area:.0f} um2, {macros} macros {macro_area:.0f} um2, "
       f"{spacers} fill and decap cells {spacer_area:.0f} um2 left out")
-figure = f"{100 * utilization:.1f}% of the core used by cells and macros (at most {100 * LIMIT:.0f}%)"
-if utilization > LIMIT:
+# Hold the final layout to the target from both sides
+figure = (f"{100 * utilization:.2f}% of the core used by cells and macros "
+          f"(target {100 * target:.0f}% within {100 * tolerance:.1f} points)")
+if abs(utilization - target) > tolerance:
     fail(figure)
 print(f"PASS utilization: {figure}")
