@@ -61,6 +61,61 @@ proc open_stage_corners {name {noted {}}} {
     read_constraints $noted
 }
 
+# Extract the routed wires and give each corner its own capacitance
+# setRC.tcl sets the vias' resistance for estimates, so the technology LEF's
+# values are put back first.
+proc extract_corners {} {
+    set tech [ord::get_db_tech]
+    set cuts 0
+    set layer ""
+    set cut 0
+    foreach line [split [read_file $::tech_lef] \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^END\s} $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr cuts
+        }
+    }
+    if {$cuts == 0} {
+        utl::error FLW 6 "no via resistance found in $::tech_lef"
+    }
+    puts "Extraction: $cuts via layers at the technology LEF's resistance"
+    extract_parasitics -ext_model_file $::extraction_rules
+    set nominal $::build/extracted.spef
+    write_spef $nominal
+    set text [read_file $nominal]
+    if {![regexp -line {^\*C_UNIT\s+1(\.0*)?\s+PF\s*$} $text]} {
+        utl::error FLW 5 "$nominal has no capacitance unit of 1 PF"
+    }
+    set corners [sta::corners]
+    foreach corner $corners {
+        set name [$corner name]
+        if {[llength $corners] == 1} { set name slow }
+        set scaled $::build/extracted_$name.spef
+        set handle [open $scaled w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT [dict get $::corner_capacitance $name] PF"]
+        close $handle
+        if {[llength $corners] == 1} {
+            read_spef $scaled
+        } else {
+            read_spef -corner [$corner name] $scaled
+        }
+        puts "Extraction: corner $name at [dict get $::corner_capacitance $name] times the nominal capacitance"
+    }
+}
+
+proc read_file {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
 # Set the routing layers and the capacity that global routing keeps back
 proc set_route_layers {} {
     set layers $::signal_layer_bottom-$::signal_layer_top

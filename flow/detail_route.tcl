@@ -16,7 +16,7 @@ check_antennas
 # Save before extraction, which drops the router's patches
 save_stage 10_detail_route
 
-# Report timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# Report timing on extracted wires at each corner's RC
+extract_corners
 report_clock_tree $build/10_detail_route_clock.rpt
 report_stage_timing 10_detail_route

@@ -20,9 +20,9 @@ if {[file size $build/12_final_drc.rpt]} {
 write_verilog $build/12_final.v
 save_stage 12_final
 
-# Report clocks and timing on extracted wires at both corners
+# Report clocks and timing on extracted wires at each corner's RC
 # A tree over its limits takes the saved files back, so that make runs the stage again.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners
 if {[catch {
     report_clock_tree $build/12_final_clock.rpt [list $clock_skew_limit $clock_insertion_limit]
     report_config_leaves $build/12_final_config_leaves.rpt

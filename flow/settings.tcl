@@ -136,12 +136,21 @@ set config_leaf_registers {
 # Hold repair gets the delay cells, and 0.1 ns of margin for the SRAM inputs.
 set hold_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll*}
 set hold_margin 0.1
-set setup_margin 0.0
+# Estimates before routing read wires at their nominal capacitance, and sign-off
+# reads the slow corner at 1.12 times it: on r04's worst path, a gate enable
+# driven over 1 mm, the flow read +0.76 ns where sign-off read +0.477 ns.
+set setup_margin 0.3
 
 # Wire estimates
 # From the tree on, estimates follow the extraction rules: the layer values
 # alone read long upper-layer wires at half their extracted capacitance.
 set extraction_rules $kit_platform/rcx_patterns.rules
+
+# Extracted wires by corner
+# Sign-off times the slow corner at the maximum RC of the rules, 1.12 times the
+# extracted capacitance, and the fast corner at the minimum, 0.88 times, with
+# the via resistances of the technology LEF. The routed stages read theirs so.
+set corner_capacitance {slow 1.12 fast 0.88}
 
 # Constraints after the tree
 
