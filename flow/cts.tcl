@@ -104,6 +104,28 @@ foreach key [lsort [array names bank_gate]] {
         $lane $bank $gate_y [llength $sram_gates($key)]]
 }
 
+# Drive each bank gate's enable over the channel from a strong buffer
+# The enable's last gate stays by the SRAM strip, about 1 mm from the trunk, and
+# a small gate there gave the enable a slew of over 1 ns. Repair keeps the buffer.
+foreach key [lsort [array names bank_gate]] {
+    set enable_term [$bank_gate($key) findITerm GATE]
+    set enable [$enable_term getNet]
+    set driver ""
+    foreach term [$enable getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 21 "the enable of [$bank_gate($key) getName] has no driving cell"
+    }
+    lassign [$driver getLocation] x y
+    set name bank_enable_buffer_[string map {, _} $key]
+    set buffer [add_buffer $name $bank_enable_cell $enable [microns $x] [microns $y]]
+    $enable_term disconnect
+    $enable_term connect [output_of $buffer]
+    $buffer setDoNotTouch 1
+    puts [format "Clock: enable of bank gate %s buffered by %s at %.1f %.1f" $key $bank_enable_cell [microns $x] [microns $y]]
+}
+
 # Put the late change's registers on small leaves of their own
 set leaf_index 0
 foreach inst [$block getInsts] {

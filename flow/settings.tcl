@@ -104,6 +104,7 @@ set clock_tap_cell sg13g2_buf_16
 set clock_branch_cell sg13g2_buf_4
 # Bank gates stand just east of the taps, at the root of their SRAM branches.
 set bank_gate_offset 20.0
+set bank_enable_cell sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_size 8
 set clock_max_skew 0.4
