@@ -80,6 +80,10 @@ set power_nets {VDD VSS}
 # Global placement
 set place_density 0.60
 set place_seed 1
+set east_port_pins {link_data* link_valid link_sop link_eop link_credit}
+set east_port_registers {u_scheduler.link_* u_scheduler.credit_port*}
+set east_region_width 60.0
+set east_region_margin 20.0
 
 # Repair
 # New cells are never flops or latches, and hold cells wait for the clock tree.
