@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/hdma.toml
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test function model-check picture signoff
+.PHONY: all test function model-check picture signoff power-sources
 
 all: place
 
@@ -35,9 +35,14 @@ picture: $(PICTURE_DEF) scripts/layout_image.tcl
 	@convert $(LAYOUT_DIR)/placed_small.png -colors 64 $(PICTURE)
 	@echo "Picture: $(PICTURE)"
 
+# Write the chip's supply feed points of the final layout into the sign-off configuration
+power-sources: $(FINAL_DEF)
+	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG)
+
 # Whole sign-off of the final layout, then the own checks on it, their bad cases and the views
 signoff: gds
 	@status=0; \
+	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG) --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \

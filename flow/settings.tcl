@@ -77,6 +77,14 @@ set macro_strap_offset 5.0
 set supply_pin_layer TopMetal1
 set power_nets {VDD VSS}
 
+# Chip supply assumed at sign-off
+# The chip feeds the block from horizontal TopMetal2 straps, 10 um wide, with
+# VDD and VSS alternating 75 um apart, so each rail every 150 um.
+set chip_strap_pitch 150.0
+set chip_strap_width 10.0
+set chip_vdd_offset 40.0
+set chip_vss_offset 115.0
+
 # Global placement
 set place_density 0.60
 set place_seed 1

@@ -10,7 +10,11 @@ OWN_WORK = $(OWN_BUILD)/$(DESIGN_STAGE)
 OWN_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OWN_CASES := $(sort $(wildcard tests/cases/own_*))
-OWN_CHECKS := scan xcheck clock utilization power gating loops topmetal2
+OWN_CHECKS := scan xcheck clock utilization power gating loops topmetal2 ir-share
+# Sign-off's report of the same layout, and the block's share of the 3% IR limit
+# (the chip's grid between its bumps and the block's pins takes the other 2%)
+IR_REPORT ?= build/signoff/hdma/report.json
+IR_SHARE_PCT := 1.0
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_FILTER := grep -v "^\[INFO ODB\|^\[WARNING ODB\|^\[INFO ORD-0030\|^OpenROAD \|^Features included\|^This program is licensed\|^Components of this program"
 
@@ -69,6 +73,10 @@ own-loops:
 	@LOOP_STAGE=$(DESIGN_STAGE) $(OWN_MAKE) -o $(LAYOUT_DIR)/7_detail_place.odb loops
 	@$(OWN_PYTHON) scripts/check_loops.py $(LAYOUT_DIR)/$(DESIGN_STAGE)_loops.rpt $(LAYOUT_DIR)/$(DESIGN_STAGE).odb
 
+# Hold the IR drop of each rail to the block's share
+own-ir-share:
+	@$(OWN_PYTHON) scripts/check_ir_share.py $(IR_REPORT) --def $(DESIGN_DEF) --share $(IR_SHARE_PCT)
+
 # Look for TopMetal2 in the GDS
 own-topmetal2:
 	@$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(GDS)
@@ -108,7 +116,8 @@ own-cases: own-activity own-clock $(if $(wildcard $(GDS)),,own-gds)
 	                $(LAYOUT) flow/report_loops.tcl > $$log 2>&1 \
 	            && $(OWN_PYTHON) scripts/check_loops.py $(OWN_WORK)/cases/$$name/$(DESIGN_STAGE)_loops.rpt \
 	                $(OWN_WORK)/cases/$$name/$(DESIGN_STAGE).odb >> $$log 2>&1 ;; \
-	        own_topmetal2_*) $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(OWN_CASE_GDS) --case $$case > $$log 2>&1 ;; \
+	        own_ir_share_*) $(OWN_PYTHON) scripts/check_ir_share.py $(IR_REPORT) --def $(DESIGN_DEF) --share $(IR_SHARE_PCT) --case $$case > $$log 2>&1 ;; \
+        own_topmetal2_*) $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(OWN_CASE_GDS) --case $$case > $$log 2>&1 ;; \
 	        *) echo "Case $$case: no check takes it" > $$log; false ;; \
 	    esac; \
 	    status=$$?; \
