@@ -386,6 +386,19 @@
     check_core_registers();
     credit_mode = CREDITS_DELAY;
     wait_drain_done(4000);
+
+    $display("[%0d] slow credit returns through coded sets, so that stream FIFOs fill to 16 at zone starts", cycle);
+    set_mode(1'b1, 1'b0);
+    event_mode = EVENTS_RANDOM;
+    credit_mode = CREDITS_RANDOM;
+    credit_percent = 25;
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(2600);
+      frame_sync_now();
+    end
+    event_mode = EVENTS_OFF;
+    wait_drain_done(8000);
+    credit_mode = CREDITS_DELAY;
     close_frames();
     finish_bench();
   endtask
@@ -553,6 +566,44 @@
     check_core_register(ADDR_STATUS, 1'b0, slverr);
   endtask
 
+  // A core reset of the minimum length a given number of cycles after the frame sync of a drain,
+  // with events on every lane, so that it meets the coders, packers and stream FIFOs mid-zone
+  task automatic core_reset_in_drain(input bit raw, input int offset);
+    int sync_cycle;
+    set_mode(1'b1, raw);
+    random_frame(2600);
+    frame_sync_pulse(sync_cycle);
+    wait_cycles(offset);
+    if (!set_pending)
+      fail($sformatf("the set of frame %0d ended before the core reset %0d cycles after its frame sync", set_frame, offset));
+    pulse_resets(1'b1, 1'b0, minimum_reset_ns());
+    wait_cycles(4);
+    event_mode = EVENTS_OFF;
+    wait_ready();
+    wait_cycles(20);
+    check_core_registers();
+  endtask
+
+  // An APB reset of the minimum length while a frame is open, then a frame sync handled in the
+  // cycles in which MODE = 0 reaches the core; one more MODE write before it changes the value that
+  // the acknowledge synchronizer holds when the reset comes
+  task automatic apb_reset_before_sync(input bit extra_write, input int delay);
+    set_mode(1'b1, 1'b0);
+    if (extra_write) set_mode(1'b1, 1'b0);
+    frame_sync_now();
+    event_mode = EVENTS_RANDOM;
+    wait_cycles(30);
+    pulse_resets(1'b0, 1'b1, minimum_reset_ns());
+    wait_cycles(delay);
+    frame_sync_now();
+    wait_cycles(40);
+    event_mode = EVENTS_OFF;
+    resolve_frame_state();
+    wait_drain_done(6000);
+    if (frame_open) close_frames();
+    wait_drain_done(6000);
+  endtask
+
   // Send traffic of every kind, for a random state at a reset
   task automatic random_traffic(input int length);
     int start = cycle;
@@ -665,6 +716,14 @@
     $display("[%0d] %0d of 21 snapshot reads ended with apb_slverr", cycle, sweep_errors);
     if (sweep_errors == 0) fail("no core reset met a waiting snapshot read");
 
+    $display("[%0d] core resets of the minimum length at points of coded and RAW drains", cycle);
+    core_reset_in_drain(1'b0, 12);
+    core_reset_in_drain(1'b0, 90);
+    core_reset_in_drain(1'b0, 300);
+    core_reset_in_drain(1'b1, 520);
+    core_reset_in_drain(1'b1, 1150);
+    core_reset_in_drain(1'b1, 1870);
+
     $display("[%0d] core resets after random traffic", cycle);
     for (int i = 0; i < 3; i++) random_reset(1'b1, 1'b0);
     frames_after_resets();
@@ -722,6 +781,12 @@
     for (int delay = 0; delay <= 20; delay++) reset_against_transfer(1'b0, 1'b1, 1'b0, delay, minimum_reset_ns());
     $display("[%0d] APB reset swept over a snapshot read", cycle);
     for (int delay = 0; delay <= 20; delay++) reset_against_transfer(1'b0, 1'b1, 1'b1, delay, minimum_reset_ns());
+
+    $display("[%0d] APB resets with a frame open, frame syncs as MODE 0 reaches the core", cycle);
+    for (int delay = 6; delay <= 20; delay += 2) begin
+      apb_reset_before_sync(1'b0, delay);
+      apb_reset_before_sync(1'b1, delay);
+    end
 
     $display("[%0d] APB resets after random traffic", cycle);
     for (int i = 0; i < 3; i++) random_reset(1'b0, 1'b1);
