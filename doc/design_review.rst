@@ -177,3 +177,78 @@ they are:
        +0.24 ns or more at every corner.
      - sign-off run r04 (slack, hold)
 
+
+Routed design at freeze
+-----------------------
+
+The routed base of run r04 was read against the requirements, without running
+a flow, and each finding was fixed or answered in run r05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A
+     - The core was sized with a cell growth of 1.18 where the layout grew by
+       1.094, so r04 used 52.0% of its core and its die of 4,355,598 um2 was
+       about 4% over the outline that 54% gives. The utilization check held
+       54% only as a ceiling and passed. The die was 1.492:1 because the
+       core was held to 1.5:1.
+     - high
+     - The growth is now r04's measured 1.094 and the floorplan solves for a
+       1.5:1 die: core 2,485.92 by 1,648.08 um, die 2,506.08 by 1,670.76 um
+       (4,187,058 um2). The utilization check is two-sided, 54% within 1
+       point, and fails on r04's layout (51.95%).
+     - run r05, own check ``utilization`` (53.96%), sign-off goal
+       ``die_area_um2``, case ``own_utilization_removed_cells``
+   * - B
+     - 23 of 30 mutants caught against a bar of 26, the seven survivors argued
+       only by the testbench's own authors.
+     - high
+     - See the mutant row of ``signoff/pending`` and run r05's record for
+       the independent attempt and its result.
+     - run r05, sign-off ``mutants``
+   * - C
+     - The worst setup path was a bank gate's enable, driven by an ``or2_1``
+       over about 1,000 um to the trunk at 1.17 ns of slew (+0.477 ns).
+     - medium
+     - The clock tree stage puts a kept ``sg13g2_buf_8`` beside the OR gate
+       to drive the wire. The enable now has 0.07 ns of slew at the gate, and
+       the worst such path is +1.18 ns.
+     - run r05, flow report through the bank gate enables, sign-off
+       ``slack``
+   * - D
+     - The flow timed the slow corner at nominal RC and sign-off at its
+       maximum RC, so repair saw +0.76 ns where sign-off saw +0.477 ns on one
+       path.
+     - medium
+     - The routed stages read the extracted wires at sign-off's capacitance
+       for each corner (1.12 and 0.88 times nominal) and at the LEF's via
+       resistances. Repair before routing, on estimates, aims 0.3 ns above
+       zero, the gap that r04 showed.
+     - run r05: flow +0.58 ns, sign-off +0.671 ns; runs table
+   * - E
+     - Sign-off fed the grid over the whole length of every TopMetal1 pin, so
+       the 0.047% of r04 measured only the stacked vias.
+     - medium
+     - Sign-off feeds each rail at the crossings with the chip's assumed
+       TopMetal2 straps (integration notes). The block's share is 1% of the
+       3%. The locked limits already set ``ir_drop_pct`` to 3, and sign-off
+       refuses a second value for it, so an own check holds each rail to 1%.
+     - run r05: 0.052% on ``VDD``, 0.060% on ``VSS``; own check ``ir-share``
+   * - F
+     - About the east quarter of the core held no logic while the link and
+       credit pins sit on the east edge.
+     - low
+     - A placement region holds the link port registers and the credit port
+       register within 60 um of the east edge beside their pins. The
+       scheduler and prefetch buffers land between x 2,120 and 2,360 um, by
+       the stream FIFOs. ``link_valid`` leaves 2.862 ns after its clock at
+       the slow corner (2.961 ns in r04), and the credit-to-grant loop has
+       +4.43 ns.
+     - run r05, views read-back, own check ``loops``

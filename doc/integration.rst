@@ -10,8 +10,8 @@ the interface document, and the cycle rules in the specification.
 Placement and pins
 ------------------
 
-The block is a rectangle of 2,549.28 by 1,708.56 um (a core of 2,529.12 by
-1,685.88 um inside a ring of 10.08 um east and west and 11.34 um north and
+The block is a rectangle of 2,506.08 by 1,670.76 um (a core of 2,485.92 by
+1,648.08 um inside a ring of 10.08 um east and west and 11.34 um north and
 south). Its pins keep to the sides that face their partners.
 
 .. list-table::
@@ -46,9 +46,37 @@ Supplies and IR drop
 --------------------
 
 The static IR drop limit of 3% per rail is shared between the block and the
-chip, since their drops add. Sign-off feeds the block at its own TopMetal1
-pins and finds 0.047% on ``VDD`` and 0.074% on ``VSS`` (run r04), so nearly the
-whole budget is left to the chip's grid down to those pins.
+chip, since their drops add. The block takes 1% (12 mV at 1.2 V) and leaves 2%
+to the chip's grid from its bumps down to the block's TopMetal1 straps.
+
+The block assumes that the chip runs horizontal TopMetal2 straps over it, 10 um
+wide, with ``VDD`` and ``VSS`` alternating 75 um apart, so that each rail has a
+strap every 150 um (the first ``VDD`` strap 40 um above the block's south
+edge, the first ``VSS`` strap 115 um). The chip feeds the block through
+TopVia2 where these straps cross the block's vertical TopMetal1 straps of the
+same net. If your grid is sparser, the block's drop grows and you must check
+it again with your own feed points.
+
+.. list-table:: Static IR drop at the chip's crossings (run r05)
+   :header-rows: 1
+
+   * - Rail
+     - Feed points
+     - Drop
+     - Block's share
+   * - ``VDD``
+     - 370
+     - 0.052% (0.63 mV)
+     - 1%
+   * - ``VSS``
+     - 369
+     - 0.060% (0.72 mV)
+     - 1%
+
+The drop is small because the block draws only about 17 mW (sign-off's
+workload at the typical corner) and its TopMetal1 straps stand 75.6 um apart.
+``scripts/power_sources.py`` writes the feed points from the final DEF into
+the sign-off configuration, and ``make signoff`` fails when they are stale.
 
 Clocks and modes
 ----------------
@@ -130,8 +158,10 @@ hold the clock tree's delays, the 5% derates and 10 fF on every output.
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C``
 
 Note that the kit gives the fast SRAM view at -55 C, and the model takes the
-cells' conditions. The platform has one set of extraction rules and no RC
-corners, so the three SPEF files describe the same wires.
+cells' conditions. The platform has one set of extraction rules, so the three
+SPEF files hold the same nominal RC. Sign-off and the routed stages of the flow
+read the slow corner at 1.12 times the nominal capacitance and the fast corner
+at 0.88 times, with the technology LEF's via resistances.
 
 The following ports have no arc in the models: ``apb_enable``,
 ``apb_addr[1:0]`` and ``apb_wdata[31:2]``, which drive no register, and

@@ -577,11 +577,17 @@ life.
 Floorplan
 ---------
 
-The core is sized from the projected final cell area, since scan mapping, the
-clock tree, hold buffers and repair add about 18% to the area of the
-scan-mapped netlist. The core area is
-``(1,205,200 um2 of SRAM + 1.18 x scan-mapped cell area) / 0.54``, in a 1.5:1
-rectangle, about 2,400 by 1,600 um.
+The core is sized from the projected final cell area. The clock tree, hold
+buffers and repair grow the scan-mapped netlist's cell area by a factor that
+run r04 measured at 1.094 (1,009,855 um2 of final cells from 923,130 um2),
+against the 18% first planned. The core area is
+``(1,205,201 um2 of SRAM + 1.094 x scan-mapped cell area) / 0.54``, and the die
+around it, which is the outline that the chip sees, is the 1.5:1 rectangle.
+
+The final layout must use 54% of the core within 1 point. A 1% change in the
+final cell area moves utilization by about 0.25 points, so the tolerance
+covers growth factors from 1.05 to 1.13, while row and site rounding moves it
+by less than 0.05 points.
 
 Each lane is a horizontal band, lane 0 at the north. Its two SRAMs sit side by
 side against the west edge, in R0, with their pins facing south onto a strip
@@ -617,9 +623,9 @@ block had 19,392 cells at 8 bins, 22,772 at 16 and 29,359 at 32, against the
 planned 31,000, so ``BLOCK_BINS`` is 32. The drain bound holds at every size.
 
 The RTL is frozen at commit 4caee64 (run r04), with 30,031 synthesized cells
-and 10,908 registers. Its outline at 54% utilization and 1.5:1 is a core of
-2,529.12 by 1,685.88 um (4,263,793 um2) in a die of 2,549.28 by 1,708.56 um
-(4,355,598 um2). After freeze an RTL change needs a reason from a sign-off
+and 10,908 registers. Its outline at 54% utilization is a core of 2,485.92 by
+1,648.08 um (4,096,995 um2) in a die of 2,506.08 by 1,670.76 um (4,187,058 um2,
+1.5:1), and the final layout of run r05 uses 53.96% of the core. After freeze an RTL change needs a reason from a sign-off
 report, a review or a failing test.
 
 Power and test

@@ -30,7 +30,7 @@ if {[info exists ::env(LAYOUT_SDC)]} { set flow_sdc $::env(LAYOUT_SDC) }
 # The clock tree, hold buffers and repair grow the scan-mapped cell area by 9.4%
 # (run r04: 1,009,855 um2 of final cells from 923,130 um2). The die, which is the
 # outline the chip sees, is the 1.5:1 rectangle. The final layout must use the
-# target within the tolerance, which covers a growth of 1.05 to 1.14.
+# target within the tolerance, which covers a growth of 1.05 to 1.13.
 set target_utilization 0.54
 set utilization_tolerance 0.01
 set aspect_ratio 1.5

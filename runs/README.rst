@@ -13,9 +13,10 @@ corner with 50 ps uncertainty.
    * - Run
      - Commit
      - Stage reached
-     - WNS (ns)
+     - WNS, flow (ns)
+     - WNS, sign-off (ns)
      - TNS (ns)
-     - Hold (ns)
+     - Hold, flow / sign-off (ns)
      - Overflow
      - DRC
      - Cells
@@ -25,6 +26,7 @@ corner with 50 ps uncertainty.
      - 5643a12
      - synthesis at 8, 16 and 32 bins
      - -0.50 (estimate, 32 bins)
+     - not run
      - -7.01
      - not run
      - not run
@@ -36,6 +38,7 @@ corner with 50 ps uncertainty.
      - 45f0ea7
      - detailed placement
      - 0.00 (worst +0.24)
+     - not run
      - 0.00
      - not run
      - not run
@@ -46,9 +49,10 @@ corner with 50 ps uncertainty.
    * - r03
      - 52e054d
      - GDS and a whole sign-off run
-     - +0.73 in the flow, +0.763 at sign-off
+     - +0.73
+     - +0.763
      - 0.00
-     - +0.10 in the flow, +0.084 at sign-off
+     - +0.10 / +0.084
      - 2 tracks against the reduced capacity, 0 against the real tracks
      - 0 router violations, 0 DRC markers at sign-off
      - 190,270 instances with fill
@@ -57,16 +61,29 @@ corner with 50 ps uncertainty.
    * - r04
      - 1865fcb
      - GDS, a whole sign-off run, views, RTL freeze
-     - +0.76 in the flow, +0.477 at sign-off
+     - +0.76 (nominal RC)
+     - +0.477
      - 0.00
-     - +0.09 in the flow, +0.081 at sign-off
+     - +0.09 / +0.081
      - 1 track against the reduced capacity, 0 edges short of tracks
      - 0 router violations, 0 DRC markers at sign-off
      - 191,277 instances with fill
      - 52.0%
      - `r04_bank_gates.rst <r04_bank_gates.rst>`_
+   * - r05
+     - see the README
+     - GDS, a whole sign-off run, views, outline at 54%
+     - +0.58 (sign-off's RC)
+     - +0.671
+     - 0.00
+     - +0.09 / +0.088
+     - 14 tracks against the reduced capacity, 0 edges short of tracks
+     - 0 router violations, 0 DRC markers at sign-off
+     - 179,595 instances with fill
+     - 53.96%
+     - `r05_outline.rst <r05_outline.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
-last written from the final layout of r04 by
+last written from the final layout of r05 by
 ``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench,exceptions,constrained --record``.
