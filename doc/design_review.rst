@@ -252,3 +252,110 @@ a flow, and each finding was fixed or answered in run r05.
        the slow corner (2.961 ns in r04), and the credit-to-grant loop has
        +4.43 ns.
      - run r05, views read-back, own check ``loops``
+
+Late change
+-----------
+
+The second revision's change (START_CREDITS) was reviewed before its layout
+by a reader who had no part in it and had only the requirements and the
+changed specification. The findings and their answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At START_CREDITS 7 each packet change waits for the credits in
+       flight. With credits returned 3 cycles after their word a RAW set at
+       8 bins counts 2,204 drain cycles, and with one credit every 2 cycles
+       a set at 32 bins counts 2,303, over the bound of 2,200 that the base
+       revision meets on the same traffic.
+     - high
+     - The specification counts a cycle in which a header waits below the
+       threshold as a cycle without credit, as it counts a starved cycle,
+       since the packetizer asked for the wait. The bound is stated on that
+       count (specification, Drain bound).
+     - model drain check at START_CREDITS 7; second revision's bench
+   * - E2
+     - At START_CREDITS 7, a packetizer that frees the space of a packet's
+       last two words only when the next header arrives leaves the block
+       with 6 credits. The header waits for a seventh and the packetizer
+       for the header, so the set never ends and every frame sync is
+       refused.
+     - medium
+     - The interface requires the packetizer to return every credit without
+       waiting for a later word, states that holding back more than
+       ``8 - START_CREDITS`` stops the link, and names lowering
+       START_CREDITS as the way out.
+     - interface, Start threshold; second revision's bench (credits withheld
+       and returned)
+   * - E3
+     - ``presetn`` falls just after a configuration transfer starts. The
+       request toggle and the reset reach the core through two-flop
+       synchronizers of equal length, so the transfer may still land. With
+       ``cfg_req`` and ``cfg_ack`` both 1, the reset's fall of ``cfg_req``
+       can also look like a request, and the core loads the last bus again,
+       which applies its STATUS clear bits again. Both revisions.
+     - medium
+     - None in the frozen RTL, where either outcome leaves a value that was
+       written and the next transfer restores MODE within 8 ``pclk``
+       cycles. The interface states both outcomes. A third flop in the
+       request synchronizers would order them, and is left to a later
+       revision.
+     - interface, Where requests meet in the second revision; not reachable
+       in simulation, where both chains move at the same edge
+   * - E4
+     - At START_CREDITS 7, a credit returned while the held count is below
+       the threshold funds no header within 3 cycles.
+     - medium
+     - None needed: holding the header is the change's purpose. The
+       interface states that the 3-cycle bound covers words inside a packet
+       and headers whose credits already reach the threshold.
+     - second revision's bench (credit-to-grant bound at every threshold)
+   * - E5
+     - One drain figure of the model at START_CREDITS 7 (width-16 blocks
+       between empty blocks, 32 bins) rises by 32 cycles, where 15 packet
+       changes of at most 2 cycles allow 30.
+     - low
+     - Open: the figure is the model's, and its cause (a wait that holds a
+       full stream FIFO and stalls its coder) was not traced. It does not
+       touch the bound, which is stated on RAW sets.
+     - model drain check
+   * - E6
+     - The change needs 9 flops (3 in MODE, 3 in the held bus, 3 in the
+       core's copy), not the 6 that the plan allowed for, so one chain
+       would grow by 9 where the plan allows 6.
+     - low
+     - All 9 join chain 7, the one chain that holds both clocks, the 6
+       ``pclk`` flops ahead of its lockup latch. It grows from 1,363 to
+       1,372 flops, 0.66% over the shortest chain, within the 1% that the
+       requirements set. The plan's bound of 6 assumed 6 flops. The flops
+       join the configuration leaves that the base tree keeps at 5 sinks or
+       fewer, which then drive 6 and 7.
+     - ECO stage report, own scan check and sign-off of the second revision
+   * - E7
+     - At START_CREDITS 0 with no credit held, the wording "at least
+       START_CREDITS" put a waiting header on the link, which needs a credit.
+       The threshold that counts is the core's copy, which lags MODE.
+     - low
+     - The interface says "at least the core's copy of START_CREDITS, and at
+       least 1", and gives the lag.
+     - interface, Start threshold
+   * - E8
+     - A STATUS read can complete in ``s + 7`` when a synchronizer's first
+       stage resolves late, where the interface gave ``s + 5`` or ``s + 6``.
+     - low
+     - The interface gives ``s + 7`` for that case.
+     - interface, APB transfers
+   * - E9
+     - A base driver that writes MODE with ones above bit 1 sets
+       START_CREDITS in the second revision.
+     - low
+     - The interface says that bits without a field must be written 0, and
+       gives a read-back that tells the revisions apart.
+     - interface, Registers

@@ -164,8 +164,9 @@ read the slow corner at 1.12 times the nominal capacitance and the fast corner
 at 0.88 times, with the technology LEF's via resistances.
 
 The following ports have no arc in the models: ``apb_enable``,
-``apb_addr[1:0]`` and ``apb_wdata[31:2]``, which drive no register, and
-``scan_en`` and ``test_mode``, which the functional mode holds low. There is no
+``apb_addr[1:0]`` and ``apb_wdata[31:2]`` (``apb_wdata[31:5]`` in the second
+revision), which drive no register, and ``scan_en`` and ``test_mode``, which
+the functional mode holds low. There is no
 model of the scan shift mode. The timing model also leaves out the path
 exceptions between ``clk`` and ``pclk`` (a bound of one core period on every
 crossing), so it can be tighter than the block's own timing there.

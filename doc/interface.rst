@@ -3,8 +3,14 @@ Queluz-HDMA interface
 
 This is what you see at the ports and registers of ``hdma``. It is written so
 that you can verify the block from it. Cycle terms and the timing rules of the
-data path are those of the specification (``doc/spec.rst``), whose reference
-model follows both documents exactly.
+data path are those of the specification, whose reference model follows both
+documents exactly.
+
+The block ships in two revisions. The second revision adds one field to MODE,
+START_CREDITS, which holds back the start of a zone packet until the block
+holds enough link credits. Everything below holds for both revisions, except
+where a passage is marked as the second revision's. With START_CREDITS at 0,
+its reset value, the second revision behaves exactly as the base revision.
 
 Ports
 -----
@@ -154,7 +160,13 @@ Registers
      - MODE
      - read, write
      - 0
-     - bit 0 ENABLE, bit 1 RAW; other bits read 0
+     - bit 0 ENABLE, bit 1 RAW; other bits read 0 and must be written 0
+   * - 0x00
+     - MODE, second revision
+     - read, write
+     - 0
+     - bit 0 ENABLE, bit 1 RAW, bits 4:2 START_CREDITS; other bits read 0
+       and must be written 0
    * - 0x04
      - STATUS
      - read, write 1 to clear bits 1:0
@@ -190,6 +202,15 @@ Writes to FRAME_COUNT, DRAIN_COUNT, OVERRUN_COUNT and INFO are ignored and
 complete without error. Any other offset completes at once with
 ``apb_slverr``, for reads and writes.
 
+In the second revision START_CREDITS is the number of link credits (0 to 7)
+that the block must hold before it may start a zone packet. It is reset to 0
+by ``presetn`` only, and reads back as written. It reaches the core in the same
+configuration transfer as ENABLE and RAW, but the core uses it differently.
+ENABLE and RAW count from the next frame sync, while START_CREDITS counts at
+every packet start from the cycle after the core's copy has changed. Values 0
+and 1 both give the base behavior, because a header needs one credit anyway.
+STATUS and the counters have no new bits.
+
 APB transfers
 -------------
 
@@ -210,7 +231,8 @@ registered, so it rises in the following cycle at the earliest.
      - ``s + 1``
      - the clear bits travel with the next configuration transfer
    * - STATUS or counter read
-     - ``s + 5`` or ``s + 6``, by the phase of ``clk`` against ``pclk``
+     - ``s + 5`` or ``s + 6``, by the phase of ``clk`` against ``pclk``, and
+       ``s + 7`` where a synchronizer's first stage resolves late
      - the values of the core in the cycle the snapshot was taken
    * - core register while the core is in reset
      - ``s + 1``
@@ -240,6 +262,52 @@ with ``link_eop``. A packet of one code word has ``link_eop`` on that word.
 Packets leave in zone order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11,
 15 for every frame set. Between the header and the last word the link may be
 idle for some cycles, with credits held, while a compressor catches up.
+
+A ``link_credit`` pulse in cycle ``c`` can fund a word on the link in cycle
+``c + 2``, and this holds in both revisions and for every value of
+START_CREDITS.
+
+Start threshold (second revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credits held in cycle ``t`` are 8, less the words on the link since the
+core reset up to and including cycle ``t``, plus the ``link_credit`` cycles up
+to and including cycle ``t - 1``, less any credit that was dropped. A header
+may be on the link in cycle ``u`` only if the credits held in cycle ``u - 1``
+are at least the core's copy of START_CREDITS, and at least 1. The core's copy
+follows MODE by one configuration transfer, so it lags a write, and an APB
+reset, by up to 8 ``pclk`` cycles. So a header that is ready is on the link in the
+cycle after the one in which the credits held first reach START_CREDITS, and
+the credit returned by a pulse in cycle ``c`` already counts in cycle
+``c + 1``. The words after the header are sent as in the base revision, one
+credit each, and the threshold never holds a packet that has started.
+
+While a header waits, the link outputs are 0 and the credits returned are
+counted as usual. The block never holds 8 credits while a header waits, since
+START_CREDITS is at most 7, so a credit is dropped only as in the base
+revision.
+
+When the link runs at one word per cycle into the end of a packet and the
+packetizer returns each credit ``D`` cycles after its word, the block holds
+``7 - D`` credits when the next header's turn comes, and one more in each
+following cycle. The header then waits ``max(0, START_CREDITS - 7 + D)``
+cycles, which is 1 cycle at START_CREDITS 6 and 2 cycles at 7 for ``D = 2``.
+The drain bound of the specification (section Drain bound) is derived from
+this rule, and counts these waits as cycles without credit.
+
+The packetizer must return the credit of every word that it has taken without
+waiting for a later word. A packetizer that holds back more than
+``8 - START_CREDITS`` credits until the next header arrives stops the link for
+good, since the header waits for those credits. Lowering START_CREDITS releases
+it.
+
+The 3-cycle bound between a returned credit and the word that it funds holds
+for every word inside a packet and for a header whose credits held already
+reach START_CREDITS. A credit that leaves the count below START_CREDITS funds
+no header, which is the purpose of the threshold.
+
+To tell the revisions apart, write MODE with START_CREDITS 1 while ENABLE is 0
+and read it back: the base revision reads bits 4:2 as 0.
 
 Where requests meet
 -------------------
@@ -297,3 +365,72 @@ Where requests meet
      - counts; the count stays at 8
    * - Events and credits during a core reset
      - dropped
+
+Where requests meet in the second revision
+------------------------------------------
+
+These outcomes add to the table above. A *start decision* is a cycle in which
+no packet is under way, the lane in turn has a header at the head of its
+prefetch buffer and the block holds at least one credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - START_CREDITS at 0 or 1
+     - the link behaves exactly as in the base revision, cycle for cycle
+   * - Header ready with fewer credits held than START_CREDITS
+     - waits with the link idle, is granted in the first cycle in which the
+       credits held reach START_CREDITS, and is on the link one cycle later
+   * - ``link_credit`` in the cycle before a start decision
+     - counts toward START_CREDITS in that decision, so a pulse that brings
+       the credits held to START_CREDITS puts the header on the link two
+       cycles after the pulse
+   * - ``link_credit`` in the cycle of a start decision
+     - counts from the next cycle's decision
+   * - Words of a packet that has started
+     - one credit each and never held by START_CREDITS, so a credit pulse in
+       cycle ``c`` funds a word in cycle ``c + 2``
+   * - MODE write that changes START_CREDITS while a packet is under way
+     - the packet goes on, and the next header is decided on the new value if
+       the core's copy has changed by then
+   * - MODE write that changes START_CREDITS while a header waits
+     - the header is decided on the old value up to the cycle in which the
+       core's copy changes and on the new value from the next cycle, so a
+       lower value can release it in that cycle
+   * - MODE write that changes ENABLE or RAW and START_CREDITS together
+     - START_CREDITS counts from the first start decision after the core's
+       copy changes, ENABLE and RAW from the first frame sync handled after it
+   * - MODE written twice before the first transfer ends
+     - each value reaches the core in a transfer of its own and in order, and
+       headers decided between the two transfers use the first value
+   * - STATUS write
+     - sends MODE again, which leaves the threshold as it is
+   * - STATUS and counters while a header waits
+     - DRAIN_BUSY stays 1 and DRAIN_COUNT does not count. No bit shows the
+       wait, and the wait cannot set CREDIT_ERROR.
+   * - Frame sync while a header waits
+     - refused as for any busy drain, with OVERRUN set and OVERRUN_COUNT
+       counting one
+   * - Credits held never reach START_CREDITS (the packetizer keeps credits
+       back)
+     - the header waits until the credits come back or a lower START_CREDITS
+       reaches the core, and every frame sync in the meantime is refused
+   * - APB reset
+     - MODE.START_CREDITS is 0. The core keeps using its old copy until the
+       transfer that follows the reset lands and then uses 0, also for the
+       rest of a set under way.
+   * - Core reset
+     - the core's copy is 0 until the transfer that follows the reset lands,
+       within 8 pclk cycles of the release. No packet can start before then,
+       because the zero-fill and two frame syncs come first.
+   * - MODE read
+     - ``{START_CREDITS, RAW, ENABLE}`` in bits 4:0, as written
+   * - APB reset while a configuration transfer is under way (both
+       revisions)
+     - the request toggle and the reset reach the core through two-flop
+       synchronizers of equal length, so the transfer may land or not. If it
+       lands, the core uses the values written before the reset until the
+       transfer that follows the reset lands. The core may also load the bus
+       of the last transfer again, which applies its STATUS clear bits again.

@@ -10,9 +10,15 @@ link. An APB port gives the mode, the frame counters and the status.
 
 The block is one flat level, ``hdma``, in IHP SG13G2. It runs on a 120 MHz core
 clock (``clk``) and a 50 MHz APB clock (``pclk``) that is asynchronous to it.
-Ports and registers are given in the interface specification (``doc/interface.rst``);
-this document gives the function, the timing at the ports, the structure and the
-physical plan.
+Ports and registers are given in the interface specification. This document
+gives the function, the timing at the ports, the structure and the physical
+plan.
+
+The block ships in two revisions. The second revision adds a start threshold,
+the MODE field START_CREDITS, which the scheduler must reach in credits held
+before it starts a zone packet. The text describes both revisions, and the
+passages that belong to the second revision alone are marked as such. With
+START_CREDITS at 0 the second revision behaves exactly as the base revision.
 
 Terms
 -----
@@ -252,6 +258,64 @@ slowly than the link takes it, since a zone's code leaves the SRAM at one word
 of bins per cycle and no buffer here holds a whole packet. The testbench counts
 these cycles.
 
+Start threshold (second revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the second revision a header needs one more condition to be granted in
+cycle ``t``. The credits available in cycle ``t`` (the credit count plus a
+credit returned by the port in that cycle) must be at least the core's copy of
+START_CREDITS in cycle ``t``. Words inside a packet are granted as in the base
+revision, one credit each, so a packet that has started is never held. The
+copy changes only when a configuration transfer lands (see `Configuration and
+read-back`_), and from the next cycle on it is used at every header grant, not
+only at frame syncs. A change while a packet is under way therefore counts from
+the next packet's header.
+
+The count is at most 8 and START_CREDITS at most 7, so a header never waits
+with 8 credits held, and the drop rule above is unchanged. With the copy at 0
+or 1 the condition adds nothing, because a grant needs one credit anyway.
+
+The credit loop keeps its timing for every value of START_CREDITS. A credit
+pulse in cycle ``c`` is in the port register in cycle ``c + 1``, counts in that
+cycle's grant decision, and the word granted there is on the link in cycle
+``c + 2``. For a header, the pulse that counts is the one that brings the
+credits available to START_CREDITS, so a waiting header is granted in the first
+cycle in which the credits available reach it and is on the link one cycle
+later.
+
+Let ``g`` be the cycle in which the last word of a packet is granted, after a
+run of grants at one word per cycle, and let the packetizer return each credit
+``D`` cycles after its word is on the link. The credits of the words granted in
+cycles ``g - D`` to ``g`` have not come back in cycle ``g + 1``, so ``7 - D``
+credits are available, and one more in each following cycle with no grant. If
+the next header is ready, it is granted in cycle
+``g + 1 + max(0, START_CREDITS - 7 + D)``. With ``D = 2``, as in the testbench:
+
+.. list-table:: Start of the next packet after a packet sent at one word per cycle, credits returned after 2 cycles
+   :header-rows: 1
+
+   * - START_CREDITS
+     - Credits available in ``g + 1``
+     - Header granted in
+     - Idle link cycles between the packets
+   * - 0 to 5
+     - 5
+     - ``g + 1``
+     - 0
+   * - 6
+     - 5
+     - ``g + 2``
+     - 1
+   * - 7
+     - 5
+     - ``g + 3``
+     - 2
+
+While a header waits, the drain stays busy, so DRAIN_BUSY reads 1, DRAIN_COUNT
+does not count, and a frame sync handled in that time is refused. STATUS has no
+bit for the wait. If the credits available can never reach START_CREDITS, the
+header waits until a lower value reaches the core's copy.
+
 Drain bound
 ~~~~~~~~~~~
 
@@ -316,6 +380,50 @@ model's drain check (``make model-check``) gives these figures:
      - 534
      - 553
 
+In the second revision a set can also wait at each of its 15 packet changes.
+The first header of a set finds 8 credits, because frame syncs are at least
+2,500 cycles apart, so the previous set has ended and its credits have come
+back long before. With credits returned after 2 cycles a RAW set runs at one
+word per cycle, so at START_CREDITS 7 each change costs 2 cycles (see `Start
+threshold (second revision)`_) and a set at most 30. At 6 the cost is 15
+cycles, and at 5 or less there is none. The same drain check, with
+START_CREDITS 7 written while the link is quiet, gives:
+
+.. list-table:: Drain cycles of the reference model at START_CREDITS 7, credits returned after 2 cycles
+   :header-rows: 1
+
+   * - Frame set
+     - B = 8
+     - B = 16
+     - B = 32
+   * - RAW
+     - 2,189
+     - 2,161
+     - 2,153
+   * - width-16 blocks between empty blocks
+     - 1,751
+     - 1,678
+     - 1,638
+   * - margin of the RAW set to 2,200 cycles
+     - 11
+     - 39
+     - 47
+
+The bound of 2,200 cycles therefore holds at every START_CREDITS for credits
+returned after 2 cycles. It depends on the packetizer's return time, though,
+where the base revision's does not. By the rule above, each further cycle of
+return time adds up to 15 cycles to a set at START_CREDITS 7. At 8 bins a
+return after 3 cycles comes to 2,204 cycles, over the bound, and at 32 bins the
+bound holds up to a return after 5 cycles.
+
+For that reason the second revision counts a cycle in which a header waits
+with fewer credits held than START_CREDITS as a cycle without credit, as it
+counts a starved cycle, because the packetizer asked for the wait. The bound of
+2,200 cycles is stated on that count, and it then holds at every START_CREDITS
+and return time. The figures in the table above count the waits in, and only
+the waits take a RAW set at 8 bins over 2,200 cycles when credits come back
+after 3 cycles or more.
+
 Configuration and read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -333,7 +441,8 @@ part of the port timing:
      - Function
    * - ``cfg_bus``, ``cfg_req``
      - pclk
-     - held configuration (ENABLE, RAW, two clear bits) and its toggle
+     - held configuration (ENABLE, RAW, two clear bits, and START_CREDITS in
+       the second revision) and its toggle
    * - ``cfg_pending``
      - pclk
      - a transfer is due; 1 after an APB reset and while the core is in reset
@@ -372,6 +481,43 @@ in which ``cfg_req_sync`` differs from ``cfg_ack``, the core loads its copy of
 ENABLE and RAW from ``cfg_bus``, clears the STATUS bits that the bus names, and
 copies ``cfg_req_sync`` into ``cfg_ack``. A sticky bit that is set in the same
 cycle stays set.
+
+In the second revision the core loads its copy of START_CREDITS from
+``cfg_bus`` in the same cycle as ENABLE and RAW, and the scheduler uses it from
+the next cycle. A START_CREDITS write takes this path:
+
+.. list-table:: From a START_CREDITS write to its first use (second revision)
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycle
+   * - The MODE write starts, and MODE holds the new value from the next cycle
+     - pclk
+     - ``s``
+   * - A transfer starts, loads ``cfg_bus`` and toggles ``cfg_req`` at the end
+       of the cycle
+     - pclk
+     - ``s + 1``, or the first later cycle in which ``cfg_ack_sync`` equals
+       ``cfg_req``
+   * - ``cfg_req_sync`` differs from ``cfg_ack``, and the copy is loaded at the
+       end of the cycle
+     - clk
+     - ``k``, which begins at the second ``clk`` edge after the toggle
+   * - First header grant decided on the new value
+     - clk
+     - ``k + 1``
+
+Cycle ``k + 1`` begins 16.7 to 25 ns after the ``pclk`` edge that toggles
+``cfg_req``, or one ``clk`` period later if the first flop of ``cfg_req_sync``
+resolves late. With no transfer under way, the new value is used from 36.7 to
+53.3 ns after the end of cycle ``s``. A transfer that started in cycle ``s`` or
+shortly before it must first be acknowledged, which takes the core's load and
+the three flops of ``cfg_ack_sync``. The new value is then used at the latest
+8 ``pclk`` cycles after the end of cycle ``s``. Grants up to cycle ``k`` are
+decided on the old value. A header that waits in cycle ``k`` and meets the new
+value in cycle ``k + 1`` is granted in ``k + 1`` and is on the link in
+``k + 2``.
 
 A snapshot read toggles ``snap_req``. In every cycle in which ``snap_req_sync``
 differs from ``snap_ack``, the core loads ``snapshot`` with STATUS and the
@@ -426,7 +572,16 @@ by the other domain's reset.
        transfer, which carries MODE = 0.
 
 After either reset the core's copy of the configuration equals MODE again
-within 8 pclk cycles of the later release. No port accepts a transfer while the
+within 8 pclk cycles of the later release.
+
+In the second revision ``presetn`` resets MODE.START_CREDITS to 0 with the rest
+of MODE, and ``rst_n`` resets the core's copy to 0. After an APB reset alone
+the scheduler keeps its old copy until the transfer that follows the reset
+lands, and uses 0 from then on, for the rest of a set under way too. After a
+core reset alone the copy is 0 until that transfer lands, within 8 pclk cycles
+of the release. No packet can start so early, because a drain needs the
+zero-fill of 512 cycles and two frame syncs, so the first packet after a core
+reset always uses MODE's value. No port accepts a transfer while the
 logic behind it is in reset: events and credit pulses are dropped during a core
 reset, and ``apb_ready`` stays low during an APB reset. Note that a core reset
 drops the packet under way. The packetizer must return every credit that it
