@@ -2,12 +2,27 @@
 
 include flow/flow.mk
 include scripts/own.mk
+ifdef ECO_BASE
+include flow/eco.mk
+endif
 
 SIGNOFF_CONFIG := signoff/hdma.toml
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test function model-check picture signoff power-sources
+.PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-checks eco-signoff
+
+# Second revision
+# The late change is a patch on a copy of the frozen sources, and its layout a
+# scripted stage on the base's final database, in a build of its own.
+ECO_CONFIG := signoff/hdma_eco.toml
+ECO_SOURCE := build/eco/src
+ECO_FLOW := build/eco/flow
+ECO_LAYOUT := $(ECO_FLOW)/layout
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" \
+    ECO_BASE=$(LAYOUT_DIR)
 
 all: place
 
@@ -36,10 +51,63 @@ picture: $(PICTURE_DEF) scripts/layout_image.tcl
 	@echo "Picture: $(PICTURE)"
 
 # Write the chip's supply feed points of the final layout into the sign-off configuration
+# The late change keeps the grid, so both revisions take the same points.
 power-sources: $(FINAL_DEF)
 	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG)
+	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG)
 
-# Whole sign-off of the final layout, then the own checks on it, their bad cases and the views
+# Copy the sources and apply the late change's patches
+eco-source: $(ECO_SOURCE)/design.json
+
+$(eval $(call source_stamp,eco_source,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard model/* tb/*) scripts/eco_design.py))
+$(ECO_SOURCE)/design.json: $(SUMS_DIR)/eco_source.sum
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl model tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "ECO: applying $$patch to $(ECO_SOURCE)"; \
+	    patch -d $(ECO_SOURCE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch \
+	        || { rm -rf $(ECO_SOURCE); exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@.new && mv $@.new $@
+
+# Testbench, coverage and mutants of the second revision
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/eco_function
+
+# Drain bound of the second revision's model
+eco-model-check: eco-source
+	@BUILD_DIR=$(abspath build/eco/model) $(ECO_SOURCE)/model/run_drain_check.sh
+
+# The late change on the base's final layout, to GDS
+eco-gds: eco-source gds
+	@$(ECO_MAKE) eco-stream
+
+# The second revision's layout proved equal to its RTL
+eco-equivalence: eco-source gds
+	@$(ECO_MAKE) eco-proof
+
+# Hand-off views of the second revision, read back
+eco-views: eco-gds
+	@$(ECO_MAKE) views views-cases VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds
+
+# Own checks of the second revision's layout
+ECO_OWN = DESIGN_DEF=$(ECO_LAYOUT)/eco.def DESIGN_NETLIST=$(ECO_LAYOUT)/eco.v GDS=$(ECO_LAYOUT)/eco.gds \
+    IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco/report.json
+eco-checks: eco-gds
+	@$(ECO_MAKE) own-checks $(ECO_OWN)
+
+# Whole sign-off of the second revision
+eco-signoff: eco-gds
+	@status=0; \
+	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG) --check || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(ECO_MAKE) own-checks $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	exit $$status
+
+# Whole sign-off of both revisions: the base's final layout, its own checks,
+# their bad cases and views, then the same for the late change
 signoff: gds
 	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG) --check || status=1; \
@@ -47,4 +115,5 @@ signoff: gds
 	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory views views-cases || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
