@@ -61,10 +61,9 @@ proc open_stage_corners {name {noted {}}} {
     read_constraints $noted
 }
 
-# Extract the routed wires and give each corner its own capacitance
-# setRC.tcl sets the vias' resistance for estimates, so the technology LEF's
-# values are put back first.
-proc extract_corners {} {
+# Put back the technology LEF's via resistances
+# setRC.tcl sets lower ones for estimates, and extraction reads the database's.
+proc restore_via_resistance {} {
     set tech [ord::get_db_tech]
     set cuts 0
     set layer ""
@@ -85,6 +84,11 @@ proc extract_corners {} {
         utl::error FLW 6 "no via resistance found in $::tech_lef"
     }
     puts "Extraction: $cuts via layers at the technology LEF's resistance"
+}
+
+# Extract the routed wires and give each corner its own capacitance
+proc extract_corners {} {
+    restore_via_resistance
     extract_parasitics -ext_model_file $::extraction_rules
     set nominal $::build/extracted.spef
     write_spef $nominal

@@ -217,6 +217,10 @@ gds: $(FINAL_GDS)
 routed-image: $(LAYOUT_DIR)/routed.png
 
 # Hand-off views of the final layout
+# The late change's build names its own stage and GDS.
+VIEW_STAGE ?= 12_final
+VIEW_GDS ?= $(FINAL_GDS)
+VIEW_ODB := $(LAYOUT_DIR)/$(VIEW_STAGE).odb
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow typ fast
@@ -235,7 +239,7 @@ views: $(VIEWS_WORK)/check.done
 define run_view
 	@mkdir -p $(VIEWS_WORK)
 	@echo "Views: $(1)"
-	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) $(2) \
+	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) $(2) \
 	    $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$(3).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(3).log; exit 1; }
 	@grep -h "^Views: \|^worst slack\|^\[WARNING" $(VIEWS_WORK)/$(3).log || true
 endef
@@ -251,27 +255,27 @@ $(VIEWS_WORK)/%.sdc: constraints/hdma_%.sdc constraints/hdma_common.sdc
 
 # Write one corner's timing model and parasitics in a session of its own
 # With several corners loaded the fast model takes the slow corner's delays.
-$(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(LAYOUT_DIR)/12_final.odb $(VIEW_SCRIPTS) $(VIEWS_WORK)/func.sdc
+$(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/func.sdc
 	$(call run_view,timing model and parasitics at the $* corner,VIEW=timing VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/func.sdc,timing_$*)
 
 # Write each mode's constraints after the tree
-$(VIEWS_DIR)/hdma_%.sdc: $(LAYOUT_DIR)/12_final.odb $(VIEW_SCRIPTS) $(VIEWS_WORK)/%.sdc
+$(VIEWS_DIR)/hdma_%.sdc: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/%.sdc
 	$(call run_view,constraints of $*,VIEW=constraints VIEW_MODE=$* LAYOUT_SDC=$(VIEWS_WORK)/$*.sdc,constraints_$*)
 
 # Write the abstract and both netlists
-$(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v &: $(LAYOUT_DIR)/12_final.odb $(VIEW_SCRIPTS)
+$(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v &: $(VIEW_ODB) $(VIEW_SCRIPTS)
 	$(call run_view,abstract and netlists,VIEW=abstract,abstract)
 
 # Copy the streamed layout
-$(VIEWS_DIR)/hdma.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/hdma.gds: $(VIEW_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	@cp $< $@
 	@echo "Views: copied $< to $@"
 
 # Read every view back without the kit's libraries
-$(VIEWS_WORK)/check.done: $(VIEW_FILES) $(FINAL_DEF)
+$(VIEWS_WORK)/check.done: $(VIEW_FILES) $(LAYOUT_DIR)/$(VIEW_STAGE).def
 	@echo "Views: read-back of every view"
-	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) VIEW=check $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1; \
+	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) VIEW=check $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1; \
 	    status=$$?; grep -h "^Views: \|^FAIL \|ERROR" $(VIEWS_WORK)/check.log; \
 	    [ $$status -eq 0 ] || echo "Views: read-back failed, see $(VIEWS_WORK)/check.log"; exit $$status
 	@touch $@
@@ -292,7 +296,7 @@ views-cases: $(VIEWS_WORK)/check.done
 	    if [ -z "$$expected" ] || [ -z "$$file" ] || cmp -s $(VIEWS_DIR)/$$file $$work/$$file; then \
 	        echo "Case $$case: spoils nothing or names no view and expectation"; missed="$$missed $$case"; continue; \
 	    fi; \
-	    LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$$work VIEW=check $(LAYOUT) flow/views.tcl > $$work/check.log 2>&1; \
+	    LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$$work VIEW_STAGE=$(VIEW_STAGE) VIEW=check $(LAYOUT) flow/views.tcl > $$work/check.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] && grep -q "^FAIL $$expected:" $$work/check.log; then \
 	        echo "Case $$case: $$(grep -m1 "^FAIL $$expected:" $$work/check.log)"; \

@@ -162,8 +162,9 @@ set extraction_rules $kit_platform/rcx_patterns.rules
 # Extracted wires by corner
 # Sign-off times the slow corner at the maximum RC of the rules, 1.12 times the
 # extracted capacitance, and the fast corner at the minimum, 0.88 times, with
-# the via resistances of the technology LEF. The routed stages read theirs so.
-set corner_capacitance {slow 1.12 fast 0.88}
+# the via resistances of the technology LEF. The routed stages read theirs so,
+# and the hand-off views give each corner's SPEF at its own capacitance.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 # Constraints after the tree
 

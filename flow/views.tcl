@@ -3,6 +3,7 @@
 source flow/common.tcl
 set views $::env(VIEWS_BUILD)
 set view $::env(VIEW)
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "12_final"}]
 
 # Corners of the timing views
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
@@ -14,7 +15,7 @@ proc open_final {corner {spef ""}} {
     if {![dict exists $::corner_libs $corner]} {
         utl::error FLW 60 "unknown corner '$corner', not one of [dict keys $::corner_libs]"
     }
-    read_db $::build/12_final.odb
+    read_db $::build/$::stage.odb
     foreach lib [dict get $::corner_libs $corner] {
         if {![file exists $lib]} { utl::error FLW 61 "$lib not found" }
         read_liberty $lib
@@ -22,8 +23,17 @@ proc open_final {corner {spef ""}} {
     if {$spef eq ""} {
         extract_parasitics -for_timing -ext_model_file $::extraction_rules
     } else {
+        restore_via_resistance
         extract_parasitics -ext_model_file $::extraction_rules
-        write_spef $spef
+        write_spef $spef.nominal
+        set text [read_file $spef.nominal]
+        if {![regexp -line {^\*C_UNIT\s+1(\.0*)?\s+PF\s*$} $text]} {
+            utl::error FLW 62 "$spef.nominal has no capacitance unit of 1 PF"
+        }
+        set handle [open $spef w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT [dict get $::corner_capacitance $corner] PF"]
+        close $handle
+        file delete $spef.nominal
         read_spef $spef
     }
     set ::clock_tree_built 1
@@ -110,7 +120,7 @@ switch $view {
         wrote $views/hdma_$corner.lib
     }
     abstract {
-        read_db $build/12_final.odb
+        read_db $build/$stage.odb
 
         # Write the abstract with every used layer blocked
         # TopMetal2 stays free for the chip, and the supply pins lie on TopMetal1.
@@ -134,7 +144,7 @@ switch $view {
     }
     check {
         set faults {}
-        set ports [def_ports $build/12_final.def]
+        set ports [def_ports $build/$stage.def]
         set signals [lsort [dict get $ports signals]]
 
         # Look for the views that are not read back
