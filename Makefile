@@ -11,7 +11,7 @@ SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test function model-check picture signoff power-sources
-.PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-checks eco-signoff
+.PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-signoff
 
 # Second revision
 # The late change is a patch on a copy of the frozen sources, and its layout a
@@ -91,29 +91,33 @@ eco-equivalence: eco-source gds
 eco-views: eco-gds
 	@$(ECO_MAKE) views views-cases VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds
 
+eco-views-copy: eco-gds
+	@$(ECO_MAKE) views-copy VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds VIEWS_COMMITTED=views/eco
+
 # Own checks of the second revision's layout
 ECO_OWN = DESIGN_DEF=$(ECO_LAYOUT)/eco.def DESIGN_NETLIST=$(ECO_LAYOUT)/eco.v GDS=$(ECO_LAYOUT)/eco.gds \
     IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco/report.json
 eco-checks: eco-gds
 	@$(ECO_MAKE) own-checks $(ECO_OWN)
 
-# Whole sign-off of the second revision
+# Whole sign-off of the second revision, after its views, which it compares
+# with the committed ones
 eco-signoff: eco-gds
 	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG) --check || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(ECO_MAKE) own-checks $(ECO_OWN) || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
 
-# Whole sign-off of both revisions: the base's final layout, its own checks,
-# their bad cases and views, then the same for the late change
+# Whole sign-off of both revisions: the base's views, its sign-off run, own
+# checks and their bad cases, then the same for the late change
 signoff: gds
 	@status=0; \
+	$(MAKE) --no-print-directory views views-cases || status=1; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG) --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
-	$(MAKE) --no-print-directory views views-cases || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -231,7 +231,7 @@ VIEW_FILES := $(VIEWS_DIR)/hdma.gds $(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(
 VIEW_SCRIPTS := flow/views.tcl flow/common.tcl flow/settings.tcl
 VIEWS_CASES := $(sort $(wildcard tests/cases/views_*.sed))
 
-.PHONY: views views-cases
+.PHONY: views views-cases views-copy
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode).sdc)
 views: $(VIEWS_WORK)/check.done
 
@@ -242,6 +242,11 @@ define run_view
 	@LAYOUT_BUILD=$(LAYOUT_DIR) VIEWS_BUILD=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) $(2) \
 	    $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$(3).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(3).log; exit 1; }
 	@grep -h "^Views: \|^worst slack\|^\[WARNING" $(VIEWS_WORK)/$(3).log || true
+endef
+
+# Take the writing tool's own stamp out of the views, which name no tool
+define strip_writer
+	@sed -i '/generated-by: /d' $(1)
 endef
 
 # Copy the constraints with the common file inlined and no input drive
@@ -257,14 +262,17 @@ $(VIEWS_WORK)/%.sdc: constraints/hdma_%.sdc constraints/hdma_common.sdc
 # With several corners loaded the fast model takes the slow corner's delays.
 $(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/func.sdc
 	$(call run_view,timing model and parasitics at the $* corner,VIEW=timing VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/func.sdc,timing_$*)
+	$(call strip_writer,$(VIEWS_DIR)/hdma_$*.lib $(VIEWS_DIR)/hdma_$*.spef)
 
 # Write each mode's constraints after the tree
 $(VIEWS_DIR)/hdma_%.sdc: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/%.sdc
 	$(call run_view,constraints of $*,VIEW=constraints VIEW_MODE=$* LAYOUT_SDC=$(VIEWS_WORK)/$*.sdc,constraints_$*)
+	$(call strip_writer,$(VIEWS_DIR)/hdma_$*.sdc)
 
 # Write the abstract and both netlists
 $(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v &: $(VIEW_ODB) $(VIEW_SCRIPTS)
 	$(call run_view,abstract and netlists,VIEW=abstract,abstract)
+	$(call strip_writer,$(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v)
 
 # Copy the streamed layout
 $(VIEWS_DIR)/hdma.gds: $(VIEW_GDS)
@@ -279,6 +287,13 @@ $(VIEWS_WORK)/check.done: $(VIEW_FILES) $(LAYOUT_DIR)/$(VIEW_STAGE).def
 	    status=$$?; grep -h "^Views: \|^FAIL \|ERROR" $(VIEWS_WORK)/check.log; \
 	    [ $$status -eq 0 ] || echo "Views: read-back failed, see $(VIEWS_WORK)/check.log"; exit $$status
 	@touch $@
+
+# Copy the abstract and the timing models into the revision's committed folder
+VIEWS_COMMITTED ?= views/base
+views-copy: $(VIEWS_WORK)/check.done
+	@mkdir -p $(VIEWS_COMMITTED)
+	@cp $(VIEWS_DIR)/hdma.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_$(corner).lib) $(VIEWS_COMMITTED)/
+	@echo "Views: copied the abstract and $(words $(VIEW_CORNERS)) timing models into $(VIEWS_COMMITTED)"
 
 # See the read-back fail on each bad view
 # A case is a sed script that spoils the view named on its view line.

@@ -11,6 +11,15 @@ sdc = ["constraints/hdma_func.sdc"]
 name = "shift"
 sdc = ["constraints/hdma_shift.sdc"]
 
+# Committed abstract and timing models equal the rebuilt ones
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/flow/views/hdma_*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/flow/views/hdma.lef"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
