@@ -35,7 +35,7 @@ model-check:
 	model/run_drain_check.sh
 
 # Every check that a landing must pass
-LANDING_CHECKS := function model-check place check-floorplan loops equivalence early
+LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-model-check eco-equivalence
 
 test:
 	@scripts/run_checks.sh $(LANDING_CHECKS)

@@ -101,11 +101,49 @@ synchronizer in their own domain. Each must stay low for at least the length
 that the specification gives in cycles of both clocks. Either reset alone
 leaves the other domain working, as the interface document describes.
 
+Revisions
+---------
+
+The block ships in two revisions with the same outline, pins, grid, SRAM
+placement and clock tree. The second adds the START_CREDITS field of MODE
+(interface document, Start threshold) and is made from the base's routed
+layout by a scripted change of 76 cells. Until the packetizer's owner chooses,
+you can place either one, and software tells them apart by reading MODE back.
+
+.. list-table:: Figures of each revision at the slow corner (idle power at typical)
+   :header-rows: 1
+
+   * - Figure
+     - Base (run r05)
+     - Second revision (run r06)
+   * - Idle standard-cell power, share of the workload's
+     - 13.2% (1.664 of 12.581 mW)
+     - 13.5% (1.698 of 12.614 mW)
+   * - Packer pointer loop slack
+     - +3.09 ns
+     - +3.09 ns
+   * - Credit and grant loop slack
+     - +4.43 ns
+     - +3.75 ns, with the threshold compare
+   * - Same-word forward loop slack
+     - +2.15 ns
+     - +2.15 ns
+   * - Worst setup and hold slack, sign-off
+     - +0.671, +0.088 ns
+     - +0.671, +0.087 ns
+
+The loop slacks come from the own loop check on each final layout, on wires
+estimated from placement, and the idle power from the own power check on
+extracted wires.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/flow/views``
-and reads each of them back. Make remakes only the views whose layout or
+and reads each of them back, and ``make eco-views`` does the same for the
+second revision into ``build/eco/flow/views``. The abstract and the timing
+models of both are committed in ``views/``, and each sign-off run holds them to
+the rebuilt ones. Make remakes only the views whose layout or
 script has changed, and runs the layout flow first if the final layout is older
 than its sources.
 
