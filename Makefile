@@ -35,7 +35,7 @@ model-check:
 	model/run_drain_check.sh
 
 # Every check that a landing must pass
-LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-model-check eco-equivalence
+LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-function eco-model-check eco-equivalence
 
 test:
 	@scripts/run_checks.sh $(LANDING_CHECKS)
@@ -89,7 +89,7 @@ eco-equivalence: eco-source gds
 
 # Hand-off views of the second revision, read back
 eco-views: eco-gds
-	@$(ECO_MAKE) views views-cases VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds
+	@$(ECO_MAKE) views views-cases views-compare VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds
 
 eco-views-copy: eco-gds
 	@$(ECO_MAKE) views-copy VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds VIEWS_COMMITTED=views/eco
@@ -114,7 +114,7 @@ eco-signoff: eco-gds
 # checks and their bad cases, then the same for the late change
 signoff: gds
 	@status=0; \
-	$(MAKE) --no-print-directory views views-cases || status=1; \
+	$(MAKE) --no-print-directory views views-cases views-compare views-compare-cases || status=1; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG) --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \

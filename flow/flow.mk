@@ -244,7 +244,8 @@ define run_view
 	@grep -h "^Views: \|^worst slack\|^\[WARNING" $(VIEWS_WORK)/$(3).log || true
 endef
 
-# Take the writing tool's own stamp out of the views, which name no tool
+# Take the writing tool's own stamp out of the committed kinds of view
+# A SPEF keeps its header, whose VERSION line the format needs.
 define strip_writer
 	@sed -i '/generated-by: /d' $(1)
 endef
@@ -262,7 +263,7 @@ $(VIEWS_WORK)/%.sdc: constraints/hdma_%.sdc constraints/hdma_common.sdc
 # With several corners loaded the fast model takes the slow corner's delays.
 $(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/func.sdc
 	$(call run_view,timing model and parasitics at the $* corner,VIEW=timing VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/func.sdc,timing_$*)
-	$(call strip_writer,$(VIEWS_DIR)/hdma_$*.lib $(VIEWS_DIR)/hdma_$*.spef)
+	$(call strip_writer,$(VIEWS_DIR)/hdma_$*.lib)
 
 # Write each mode's constraints after the tree
 $(VIEWS_DIR)/hdma_%.sdc: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/%.sdc
@@ -322,3 +323,55 @@ views-cases: $(VIEWS_WORK)/check.done
 	done; \
 	if [ -n "$$missed" ]; then echo "Views cases not caught:$$missed"; exit 1; fi; \
 	echo "Views cases: all $(words $(VIEWS_CASES)) fail as they should"
+
+# Compare each corner's timing model with the flat netlist on its parasitics
+# A difference is reported. A port missing or timed on one side only fails.
+COMPARE_SCRIPT := scripts/compare_views.tcl
+COMPARE_CASES := $(sort $(wildcard tests/cases/compare_views_*.sed))
+
+.PHONY: views-compare views-compare-cases
+views-compare: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEWS_BUILD=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) -no_splash $(COMPARE_SCRIPT) || status=1; \
+	done; \
+	exit $$status
+
+# See the comparison catch each spoiled timing model
+# A case is a sed script on the model named on its view line. Its expect line
+# gives a fault kind, or a port, a check and the least difference in ns with
+# its sign.
+# These cases are not named views_*, because the read-back passes them.
+views-compare-cases: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
+	@[ -n "$(COMPARE_CASES)" ] || { echo "Compare cases: none found in tests/cases"; exit 1; }
+	@missed=""; \
+	for case in $(COMPARE_CASES); do \
+	    file=$$(sed -n 's/^# view: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    corner=$$(echo "$$file" | sed -n 's/^hdma_\([a-z]*\)\.lib$$/\1/p'); \
+	    work=$(VIEWS_WORK)/cases/$$(basename $$case .sed); \
+	    rm -rf $$work; mkdir -p $$work/work; \
+	    for view in hdma.v hdma.lef hdma_$$corner.spef; do ln -s $(abspath $(VIEWS_DIR))/$$view $$work/; done; \
+	    ln -s $(abspath $(VIEWS_WORK))/func.sdc $$work/work/; \
+	    [ -n "$$corner" ] && sed -f $$case $(VIEWS_DIR)/$$file > $$work/$$file; \
+	    if [ -z "$$corner" ] || [ -z "$$expected" ] || cmp -s $(VIEWS_DIR)/$$file $$work/$$file; then \
+	        echo "Case $$case: spoils no timing model or names no expectation"; missed="$$missed $$case"; continue; \
+	    fi; \
+	    VIEWS_BUILD=$$work VIEW_CORNER=$$corner $(OPENROAD) -no_splash $(COMPARE_SCRIPT) > $$work/compare.log 2>&1; \
+	    status=$$?; \
+	    case "$$expected" in \
+	        FAIL*) shown=$$(grep -m1 "^$$expected:" $$work/compare.log); \
+	            [ $$status -ne 0 ] && [ -n "$$shown" ]; caught=$$? ;; \
+	        *) shown=$$(echo "$$expected" | awk 'NR == FNR { port = $$1; check = $$2; least = $$3; next } \
+	                $$1 == port && $$3 == check && $$6 * least > 0 && $$6 * $$6 >= least * least' - $$work/work/compare/compare_$$corner.txt); \
+	            [ $$status -eq 0 ] && [ -n "$$shown" ]; caught=$$? ;; \
+	    esac; \
+	    if [ $$caught -eq 0 ]; then \
+	        echo "Case $$case: $$shown" | tr -s ' '; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, $$expected expected), see $$work/compare.log"; \
+	        missed="$$missed $$case"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "Compare cases not caught:$$missed"; exit 1; fi; \
+	echo "Compare cases: all $(words $(COMPARE_CASES)) caught"

@@ -65,6 +65,7 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make gds` | the flow on to the routed and filled layout and its GDS |
 | `make signoff` | the whole sign-off run on the final layout, then the own checks, their bad cases and the views |
 | `make views` | the hand-off views: GDS, LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of each mode, read back |
+| `make views-compare` | each corner's timing model against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
 | `make own-cases`, `make views-cases` | the own checks and the view read-back, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
 | `make power-sources` | the chip's supply feed points of the final layout, written into the sign-off configuration |
