@@ -82,8 +82,22 @@ corner with 50 ps uncertainty.
      - 179,595 instances with fill
      - 53.96%
      - `r05_outline.rst <r05_outline.rst>`_
+   * - r06
+     - see the README
+     - the late change as an ECO, GDS, a whole sign-off run, views
+     - +0.58 (sign-off's RC)
+     - +0.671
+     - 0.00
+     - +0.09 / +0.087
+     - incremental, no overflow reported
+     - 0 router violations, 0 DRC markers at sign-off
+     - 76 cells added, 12 removed, 0 moved
+     - 53.99%
+     - `r06_late_change.rst <r06_late_change.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
 last written from the final layout of r05 by
-``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench,exceptions,constrained --record``.
+``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench,exceptions,constrained --record``,
+and its rows of the second revision (``hdma_eco``) from the layout of r06 by
+the same command on ``signoff/hdma_eco.toml``, with ``frozen`` added.

@@ -166,6 +166,24 @@ layout by ``signoff run signoff/hdma.toml --only
 size,placement,routing,slack,power,bench,exceptions,constrained --record``,
 which also ran the bench with the new sections.
 
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit 41f8ed4 with an empty build
+folder (43 minutes for the sign-off run) rebuilt the same layout, byte for
+byte, and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hdma (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   Own checks: all 9 passed on 12_final
+   Own cases: all 12 fail as they should
+   Views cases: all 6 fail as they should
+
+Its bench holds the new mutant sections, and its mutant check gave the same
+23 of 30.
+
 Not run in this record: density and the strict antenna deck, and a flat timing
 of the block in a chip netlist.
 

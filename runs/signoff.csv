@@ -19,3 +19,23 @@ hdma,setup_slack_ns,0.671076
 hdma,synth_cells,30031
 hdma,timed_endpoints,71298
 hdma,wire_length_um,3.18235e+06
+hdma_eco,bench_cycles,15407
+hdma_eco,bench_drain_cycles,2123
+hdma_eco,bench_events_per_cycle,4
+hdma_eco,bench_idle_end_ns,127673
+hdma_eco,bench_idle_start_ns,111005
+hdma_eco,bench_load_end_ns,92453.2
+hdma_eco,bench_load_start_ns,5646.3
+hdma_eco,cell_area_um2,1.00679e+06
+hdma_eco,core_area_um2,4.097e+06
+hdma_eco,die_area_um2,4.18706e+06
+hdma_eco,excepted_endpoints,96
+hdma_eco,exceptions,8
+hdma_eco,hold_slack_ns,0.087268
+hdma_eco,max_delays_ns,8.333
+hdma_eco,period_ns,8.333
+hdma_eco,power_mw,16.7482
+hdma_eco,setup_slack_ns,0.671085
+hdma_eco,synth_cells,30075
+hdma_eco,timed_endpoints,71346
+hdma_eco,wire_length_um,3.18868e+06

@@ -10,36 +10,47 @@ APB port gives the mode, the frame counters and the status. The core runs at
 
 <img src="runs/r05_routed.png" width="480" alt="Routed hdma: eight SRAMs in four lane bands on the west side, logic to the east, link port registers on the east edge">
 
-The base revision is routed to GDS at the outline that the specification
-gives, its RTL is frozen, and the hand-off views are made by `make views`. It
-is not signed off: the whole sign-off run (r05) passed every check but the
-mutant score, which stays open, and the record check, whose reference figures
-in `runs/signoff.csv` were r04's and were written again from this layout. The
-figures below come from run r05 in `runs/`, on the layout that the commit
-which adds its record builds, except where another run is named.
+The block ships in two revisions. The base revision is routed to GDS at the
+outline that the specification gives, with its RTL frozen. The second revision
+adds the START_CREDITS threshold of the late change (interface document,
+Start threshold) as a scripted ECO on the base's routed layout: 76 cells
+added, 12 removed and none moved, with SRAMs, pins, outline and clock tree as
+they were. Neither revision is signed off: both whole sign-off runs pass every
+check but the mutant score, which stays open in `signoff/pending` with its
+reasons. The figures come from runs r05 (base) and r06 (second revision) in
+`runs/`, built by commit ec87eb9 and later ones that change no build input
+of the layouts, except where another run is named.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.671 ns worst slack, both modes (flow: +0.58 ns) | r05, sign-off |
-| Hold, fast corner, 50 ps uncertainty | met | +0.088 ns worst slack (flow: +0.09 ns) | r05, sign-off |
-| Event throughput | 4 events per cycle | 4.000 | testbench run `workload` |
-| Drain of a RAW frame set | at most 2,200 cycles | 2,123 | testbench run `workload` |
-| Size | about 31,000 cells | 30,031 synthesized cells at 32 bins per block | r05, sign-off |
-| Outline | 1.5:1 at 54% | die 2,506.08 x 1,670.76 um (4,187,058 um2, 1.500:1), 53.96% of the core used | r05, sign-off and own check |
-| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.467 ns, 2.215 ns | r05, own check |
-| One-cycle loops | one cycle | packer +3.09, credit and grant +4.43, same-word forward +2.15 ns | r05, own check |
-| Idle power | at most 15% of load | 13.2% (1.664 of 12.581 mW) | r05, own check |
-| Gated flops | at least 90% | 99.2% | r05, own check |
-| Static IR drop | 3% per rail, 1% of it the block's | 0.052% VDD, 0.060% VSS, fed at the chip's TopMetal2 crossings | r05, sign-off and own check |
-| Scan | eight chains within 1% | 1,363 to 1,364 flops, shift simulated | r05, own check |
-| DRC, LVS, routing | clean | 0 DRC markers (main and extra rules), LVS and routing clean | r05, sign-off |
+| Target | Specification | Base (r05) | Second revision (r06) | Source |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.671 ns worst slack (flow +0.58) | +0.671 ns | sign-off |
+| Hold, fast corner, 50 ps uncertainty | met | +0.088 ns | +0.087 ns | sign-off |
+| Event throughput | 4 events per cycle | 4.000 | 4.000 | testbench run `workload` |
+| Drain of a RAW frame set | at most 2,200 cycles | 2,123 | 2,123 at threshold 0, 2,153 at 7 | testbench runs `workload`, `credits` |
+| Size | about 31,000 cells | 30,031 synthesized cells | 30,075 synthesized cells | sign-off |
+| Late change | at most 150 cells added, 400 moved | | 76 added, 0 moved, 12 removed | sign-off, frozen |
+| Outline | 1.5:1 at 54% | die 2,506.08 x 1,670.76 um (4,187,058 um2), 53.96% of the core | same die, 53.99% | sign-off, own check |
+| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.467 ns, 2.215 ns | 0.467 ns, 2.215 ns | own check |
+| One-cycle loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | own check |
+| Idle power | at most 15% of load | 13.2% (1.664 of 12.581 mW) | 13.5% (1.698 of 12.614 mW) | own check |
+| Gated flops | at least 90% | 99.2% | 99.1% | own check |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.052% VDD, 0.060% VSS | see run r06 | sign-off, own check |
+| Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | own check |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | see run r06 | sign-off |
 
-Two items stay open in `signoff/pending`. The mutant score is 23 of 30 where
-the bar is 26: a second, independent attempt at port-level tests reached the
-phase of each of the seven survivors and killed none, and by reasoning over
-the RTL none of them can change a port within the specification. The block's
-1% share of the IR limit is held by an own check, because sign-off does not
-take a second, tighter `ir_drop_pct` beside the specification's 3%.
+What stays open, each row in `signoff/pending`:
+
+- The mutant score: 23 of 30 on the base and 22 of 30 on the second revision,
+  where the bar is 26. A second, independent attempt at port-level tests
+  reached the phase of each survivor and killed none; by reasoning over the
+  RTL none of them can change a port within the specification.
+- The block's 1% share of the IR limit is held by an own check, because
+  sign-off does not take a second, tighter `ir_drop_pct` beside the
+  specification's 3%.
+
+`make signoff` on a clean checkout of 41f8ed4 (base only, before the late
+change landed) rebuilt the same layout and ended with SIGNOFF OPEN, the
+mutant score its only open item, with every own check passing.
 
 ## RTL freeze
 
@@ -58,18 +69,22 @@ Make `build/` a link to a folder with room for the layout databases.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that every landing passes: sign-off's lock, design, bench, coverage and mutant checks, the model's drain check, synthesis through detailed placement, the floorplan check, the loops, equivalence and the early sign-off run |
+| `make test` | the checks that every landing passes: sign-off's lock, design, bench, coverage and mutant checks of both revisions, both models' drain checks, synthesis through detailed placement, the floorplan check, the loops, equivalence of the placed base and of the second revision's layout, and the early sign-off run |
 | `make place` | synthesis and layout through detailed placement, in `build/flow/layout` |
 | `make synth-units` | cells by unit at 8, 16 and 32 bins per block |
 | `make model-check` | the reference model's drain bound at 8, 16 and 32 bins |
 | `make gds` | the flow on to the routed and filled layout and its GDS |
-| `make signoff` | the whole sign-off run on the final layout, then the own checks, their bad cases and the views |
+| `make signoff` | both revisions: for each, the views and their comparison, the whole sign-off run and the own checks (with their bad cases for the base) |
 | `make views` | the hand-off views: GDS, LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of each mode, read back |
 | `make views-compare` | each corner's timing model against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
 | `make own-cases`, `make views-cases` | the own checks and the view read-back, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
 | `make power-sources` | the chip's supply feed points of the final layout, written into the sign-off configuration |
 | `make picture` | a small picture of a layout |
+| `make eco-source` | the second revision's sources: the patches in `eco/` applied to a copy in `build/eco/src` |
+| `make eco-gds` | the late change on the base's final layout, to GDS, in `build/eco/flow/layout` |
+| `make eco-function`, `make eco-model-check`, `make eco-equivalence` | the second revision's bench, coverage and mutants, its model's drain check, and its layout proved equal to its RTL |
+| `make eco-views`, `make eco-checks`, `make eco-signoff` | the second revision's views, own checks, and whole sign-off run with both |
 
 ## Documents
 
