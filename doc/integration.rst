@@ -219,6 +219,18 @@ that lack a clock or drive their inputs. ``make views-cases`` spoils one view
 at a time (``tests/cases/views_*.sed``) and passes only when the read-back
 fails on each.
 
-The models were not compared with flat timing of the block in a chip netlist,
-the abstract was not placed or routed at a level above, and the SPEF and SDC
+``make views-compare`` times each corner's model in a small wrapper and, in a
+session of its own, the block's netlist on that corner's SPEF, under the same
+constraints, and compares the setup and hold slack of every port. On both
+revisions (runs r05 and r06) all 180 ports were compared at each corner. The
+models are within 3 ps of the netlist on every output and every input setup,
+and within 36 ps, on the pessimistic side, on input hold, the largest being
+``apb_write`` at the slow corner (7 ps on ``apb_wdata[1:0]``, 2 ps or less
+elsewhere). The cause of the 36 ps was not found. The comparison reads both
+sides with the same derates, so it cannot show that the models' setup and hold
+arcs already hold the block's 5% derate while their clock-to-output arcs take
+yours, and it covers the functional mode only. ``make views-compare-cases``
+shows it catching two spoiled models.
+
+The abstract was not placed or routed at a level above, and the SPEF and SDC
 files were not read by another tool.

@@ -1,5 +1,5 @@
 r04: bank clock gates at the trunk, second whole sign-off run, RTL freeze
-=======================================================================
+=========================================================================
 
 .. image:: r04_routed.png
    :width: 600

@@ -1,5 +1,5 @@
 r05: outline at 54%, sign-off's RC in the flow, closure of the base revision
-=========================================================================
+============================================================================
 
 .. image:: r05_routed.png
    :width: 600

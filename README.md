@@ -60,6 +60,23 @@ run r04 measured (1.094), is a core of 2,485.92 by 1,648.08 um in a die of
 2,506.08 by 1,670.76 um (4,187,058 um2, 1.5:1). An RTL change after freeze
 needs a reason from a sign-off report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 holds both revisions, each built from this repository alone:
+
+- the base revision: RTL in `rtl/`, constraints in `constraints/`, the layout
+  flow in `flow/`, sign-off configuration `signoff/hdma.toml`;
+- the second revision: the patches in `eco/` on a copy of the base's sources,
+  the ECO stage `flow/eco.tcl` on the base's final database, sign-off
+  configuration `signoff/hdma_eco.toml`;
+- for each, the views that `make views` and `make eco-views` write (GDS, LEF,
+  both netlists, Liberty and SPEF for each corner, SDC for each mode), with
+  the LEF and Liberty committed in `views/`.
+
+`make signoff` on a clean checkout rebuilds and signs off both. Release 1.0 is
+not signed off: `signoff run --release` on each revision fails on the open
+mutant score (runs r05 and r06 give the verdict lines).
+
 ## Using it
 
 You need the sign-off command `signoff`, Verilator, OpenROAD and the four
