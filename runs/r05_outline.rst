@@ -184,6 +184,19 @@ byte, and ended:
 Its bench holds the new mutant sections, and its mutant check gave the same
 23 of 30.
 
+Release
+-------
+
+``signoff run signoff/hdma.toml --release -j 4`` on the same layout (39
+minutes) takes no pending row and fails on the mutant score alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2348 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL hdma (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
 Not run in this record: density and the strict antenna deck, and a flat timing
 of the block in a chip netlist.
 

@@ -106,6 +106,36 @@ spoiled views are caught. The comparison of each corner's model with the
 flat timing gives at most 36 ps, on the hold of ``apb_write`` at the slow
 corner, as on the base.
 
+Release
+-------
+
+``signoff run signoff/hdma_eco.toml --release -j 4`` on the same layout (39
+minutes) takes no pending row and fails on the mutant score alone:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 215 s
+   FAIL  mutants      1 of 2 items passed, 2346 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL hdma_eco (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit 4763971 with an empty build
+folder took 101 minutes for both revisions and rebuilt both layouts byte for
+byte (the same ``12_final.def`` and ``eco.def``). It ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hdma (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+   Own checks: all 9 passed on 12_final
+   Own cases: all 12 fail as they should
+   SIGNOFF OPEN hdma_eco (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+   Own checks: all 9 passed on eco
+
 Proof and loops
 ---------------
 

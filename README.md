@@ -18,8 +18,8 @@ added, 12 removed and none moved, with SRAMs, pins, outline and clock tree as
 they were. Neither revision is signed off: both whole sign-off runs pass every
 check but the mutant score, which stays open in `signoff/pending` with its
 reasons. The figures come from runs r05 (base) and r06 (second revision) in
-`runs/`, built by commit ec87eb9 and later ones that change no build input
-of the layouts, except where another run is named.
+`runs/`, whose layouts `make signoff` on a clean checkout of commit 4763971
+rebuilt byte for byte, except where another run is named.
 
 | Target | Specification | Base (r05) | Second revision (r06) | Source |
 |---|---|---|---|---|
@@ -48,9 +48,12 @@ What stays open, each row in `signoff/pending`:
   sign-off does not take a second, tighter `ir_drop_pct` beside the
   specification's 3%.
 
-`make signoff` on a clean checkout of 41f8ed4 (base only, before the late
-change landed) rebuilt the same layout and ended with SIGNOFF OPEN, the
-mutant score its only open item, with every own check passing.
+`make signoff` on a clean checkout of commit 4763971 with an empty build
+folder (101 minutes) rebuilt both layouts byte for byte and ended with
+SIGNOFF OPEN on each revision, the mutant score the only open item (base 30
+passed, second revision 31 passed), with all 9 own checks passing on each,
+all 12 own bad cases caught, and both revisions' views read back and compared
+with their flat timing.
 
 ## RTL freeze
 
