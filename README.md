@@ -34,15 +34,15 @@ rebuilt byte for byte, except where another run is named.
 | One-cycle loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | own check |
 | Idle power | at most 15% of load | 13.2% (1.664 of 12.581 mW) | 13.5% (1.698 of 12.614 mW) | own check |
 | Gated flops | at least 90% | 99.2% | 99.1% | own check |
-| Static IR drop | 3% per rail, 1% of it the block's | 0.052% VDD, 0.060% VSS | see run r06 | sign-off, own check |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.052% VDD, 0.060% VSS, at the chip's TopMetal2 crossings | 0.052% VDD, 0.060% VSS | sign-off, own check |
 | Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | own check |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | see run r06 | sign-off |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | sign-off |
 
 What stays open, each row in `signoff/pending`:
 
 - The mutant score: 23 of 30 on the base and 22 of 30 on the second revision,
-  where the bar is 26. A second, independent attempt at port-level tests
-  reached the phase of each survivor and killed none; by reasoning over the
+  where the bar is 26. A second, independent attempt at port-level tests on
+  the base reached the phase of each survivor and killed none; by reasoning over the
   RTL none of them can change a port within the specification.
 - The block's 1% share of the IR limit is held by an own check, because
   sign-off does not take a second, tighter `ir_drop_pct` beside the
