@@ -152,10 +152,12 @@ def scan(arguments):
           f"each pattern arrives after exactly its chain's length")
 
 
-def rtl_files(check, work, case):
-    with open("design.json") as handle:
+def rtl_files(check, design, work, case):
+    need_files(check, [design])
+    with open(design) as handle:
         files = json.load(handle)["files"]
     need_files(check, files)
+    print(f"Xcheck: RTL of {design}, {len(files)} files")
     if not case:
         return files
 
@@ -208,7 +210,7 @@ def xcheck(arguments):
     faults = []
 
     # Run the RTL with the kit's cells behind its wrappers
-    rtl = rtl_files(check, arguments.work, arguments.case)
+    rtl = rtl_files(check, arguments.design, arguments.work, arguments.case)
     status, output = simulate(check, "xcheck_rtl", [*KIT_CELLS, *SRAM_MODELS, *rtl, "scripts/xcheck_tb.sv"],
                               "xcheck_tb", [], arguments.work, arguments.timeout, errors_fail=False)
     found, rtl_figure = judge_xcheck("RTL", status, output, packets)
@@ -307,5 +309,7 @@ for name in ("scan", "xcheck", "activity"):
     command.add_argument("--timeout", type=int, default=900)
     if name == "scan":
         command.add_argument("--chains", required=True)
+    if name == "xcheck":
+        command.add_argument("--design", required=True)
 arguments = parser.parse_args()
 {"scan": scan, "xcheck": xcheck, "activity": activity}[arguments.command](arguments)
