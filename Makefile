@@ -11,7 +11,7 @@ SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test function model-check picture signoff power-sources
-.PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-signoff
+.PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-cases eco-signoff
 
 # Second revision
 # The late change is a patch on a copy of the frozen sources, and its layout a
@@ -96,9 +96,35 @@ eco-views-copy: eco-gds
 
 # Own checks of the second revision's layout
 ECO_OWN = DESIGN_DEF=$(ECO_LAYOUT)/eco.def DESIGN_NETLIST=$(ECO_LAYOUT)/eco.v GDS=$(ECO_LAYOUT)/eco.gds \
-    IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco/report.json
+    IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco/report.json DESIGN_JSON=$(ECO_SOURCE)/design.json
+ECO_CASES := $(sort $(wildcard tests/cases/eco_xcheck_*.sed))
 eco-checks: eco-gds
 	@$(ECO_MAKE) own-checks $(ECO_OWN)
+	@$(MAKE) --no-print-directory eco-cases
+
+# Bad cases of the second revision's own checks
+# Each spoils a line that only the changed RTL holds, so it is caught only where
+# the X check simulates that RTL.
+eco-cases: eco-gds
+	@[ -n "$(ECO_CASES)" ] || { echo "ECO cases: none found in tests/cases"; exit 1; }
+	@missed=""; \
+	for case in $(ECO_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    log=build/own/eco/cases/$$name.log; \
+	    mkdir -p build/own/eco/cases; \
+	    $(OWN_PYTHON) tools/netlist_sim.py xcheck --design $(ECO_SOURCE)/design.json --netlist $(ECO_LAYOUT)/eco.v \
+	        --work build/own/eco/cases/$$name --case $$case > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -qE "^FAIL .*($$expected)" $$log; then \
+	        echo "Case $$case: $$(grep -m1 '^FAIL ' $$log)"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, '$$expected' expected), see $$log"; \
+	        missed="$$missed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "ECO cases not caught:$$missed"; exit 1; fi; \
+	echo "ECO cases: all $(words $(ECO_CASES)) fail as they should"
 
 # Whole sign-off of the second revision, after its views, which it compares
 # with the committed ones
@@ -108,6 +134,7 @@ eco-signoff: eco-gds
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG) --check || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(ECO_MAKE) own-checks $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory eco-cases || status=1; \
 	exit $$status
 
 # Whole sign-off of both revisions: the base's views, its sign-off run, own

@@ -3,6 +3,7 @@
 OWN_BUILD ?= build/own
 DESIGN_DEF ?= $(PLACED_DEF)
 DESIGN_NETLIST ?= $(PLACED_NETLIST)
+DESIGN_JSON ?= design.json
 DESIGN_STAGE = $(basename $(notdir $(DESIGN_DEF)))
 GDS ?= $(LAYOUT_DIR)/$(DESIGN_STAGE).gds
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
@@ -38,7 +39,7 @@ own-scan:
 
 # Look for unknown outputs after reset in the RTL and the netlist
 own-xcheck:
-	@$(OWN_PYTHON) tools/netlist_sim.py xcheck --netlist $(DESIGN_NETLIST) --work $(OWN_WORK)/xcheck
+	@$(OWN_PYTHON) tools/netlist_sim.py xcheck --design $(DESIGN_JSON) --netlist $(DESIGN_NETLIST) --work $(OWN_WORK)/xcheck
 
 # Measure clock skew and insertion delay at the slow corner
 own-clock:
@@ -101,7 +102,7 @@ own-cases: own-activity own-clock $(if $(wildcard $(GDS)),,own-gds)
 	    case $$name in \
 	        own_scan_*) $(OWN_PYTHON) tools/netlist_sim.py scan --netlist $(DESIGN_NETLIST) --chains $(SCAN_CHAINS) \
 	            --work $(OWN_WORK)/cases/$$name --case $$case > $$log 2>&1 ;; \
-	        own_xcheck_*) $(OWN_PYTHON) tools/netlist_sim.py xcheck --netlist $(DESIGN_NETLIST) \
+	        own_xcheck_*) $(OWN_PYTHON) tools/netlist_sim.py xcheck --design $(DESIGN_JSON) --netlist $(DESIGN_NETLIST) \
 	            --work $(OWN_WORK)/cases/$$name --case $$case > $$log 2>&1 ;; \
 	        own_clock_*) OWN_CASE=$$case DESIGN_DEF=$(DESIGN_DEF) OWN_WORK=$(OWN_WORK) \
 	            $(OPENROAD) scripts/check_clock.tcl > $$log 2>&1 ;; \
