@@ -322,10 +322,14 @@ changed specification. The findings and their answers:
        between empty blocks, 32 bins) rises by 32 cycles, where 15 packet
        changes of at most 2 cycles allow 30.
      - low
-     - Open: the figure is the model's, and its cause (a wait that holds a
-       full stream FIFO and stalls its coder) was not traced. It does not
-       touch the bound, which is stated on RAW sets.
-     - model drain check
+     - None needed, since the model grants headers as the RTL does. The two
+       rows come from different frames, and the set at START_CREDITS 7 holds
+       two more code words (zones 2 and 15 end on a width-1 block from events
+       at the frame boundary). The other 30 cycles are the waits, 2 at each
+       change, and the coders that they stall behind full stream FIFOs add no
+       idle cycle inside a packet (specification, Drain bound).
+     - model drain check, cases full and full7 (idle cycles between and
+       inside packets)
    * - E6
      - The change needs 9 flops (3 in MODE, 3 in the held bus, 3 in the
        core's copy), not the 6 that the plan allowed for, so one chain

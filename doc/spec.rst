@@ -409,6 +409,15 @@ START_CREDITS 7 written while the link is quiet, gives:
      - 39
      - 47
 
+The two tables come from different frames of the drain check, whose random
+events differ, and at 32 bins the width-16 set at START_CREDITS 7 holds two
+more code words than the one at 0. Its 32 more cycles (1,638 against 1,606)
+are those 2 words and 30 idle cycles between packets, 2 at each change, while
+the 44 idle cycles inside packets are unchanged. A waiting header also stalls
+the coders whose stream FIFOs are full, but those coders are ahead of the link,
+so on the same set START_CREDITS 7 adds at most 2 cycles at each change and no
+idle cycle inside a packet.
+
 The bound of 2,200 cycles therefore holds at every START_CREDITS for credits
 returned after 2 cycles. It depends on the packetizer's return time, though,
 where the base revision's does not. By the rule above, each further cycle of
