@@ -89,7 +89,7 @@ eco-equivalence: eco-source gds
 
 # Hand-off views of the second revision, read back
 eco-views: eco-gds
-	@$(ECO_MAKE) views views-cases views-compare VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds
+	@$(ECO_MAKE) views views-cases views-compare views-compare-cases VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds
 
 eco-views-copy: eco-gds
 	@$(ECO_MAKE) views-copy VIEW_STAGE=eco VIEW_GDS=$(ECO_LAYOUT)/eco.gds VIEWS_COMMITTED=views/eco

@@ -157,9 +157,11 @@ than its sources.
    * - ``hdma.lef``
      - abstract, macro ``hdma`` of class BLOCK
    * - ``hdma_slow.lib``, ``hdma_typ.lib``, ``hdma_fast.lib``
-     - timing model of each corner, cell ``hdma`` in library ``hdma_CORNER``
+     - functional timing model of each corner
+   * - ``hdma_shift_slow.lib``, ``hdma_shift_typ.lib``, ``hdma_shift_fast.lib``
+     - scan shift timing model of each corner
    * - ``hdma_slow.spef``, ``hdma_typ.spef``, ``hdma_fast.spef``
-     - extracted parasitics on which each corner's model was timed
+     - extracted parasitics on which both models of each corner were timed
    * - ``hdma.v``
      - netlist without the fill cells
    * - ``hdma_pg.v``
@@ -168,12 +170,58 @@ than its sources.
    * - ``hdma_func.sdc``, ``hdma_shift.sdc``
      - constraints of the functional and the scan shift mode
 
-Each corner's model is written in a layout session of its own, with only that
-corner's libraries loaded, because with several corners loaded the fast model
-takes the slow corner's delays and hides hold misses at the level above. The
-models are written from the functional constraints without their
-``set_driving_cell`` line, so that no arc counts the clock port's driver. They
-hold the clock tree's delays, the 5% derates and 10 fF on every output.
+Timing models
+-------------
+
+Each revision has a timing model for each mode and corner. Every model holds
+the cell ``hdma`` in a library of the same name as its file. Time the chip with
+the functional models, and its scan ports against the block with the shift
+models.
+
+.. list-table:: Libraries of the timing models
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - slow
+     - typ
+     - fast
+   * - base (``views/base``)
+     - functional
+     - ``hdma_slow``
+     - ``hdma_typ``
+     - ``hdma_fast``
+   * - base (``views/base``)
+     - scan shift
+     - ``hdma_shift_slow``
+     - ``hdma_shift_typ``
+     - ``hdma_shift_fast``
+   * - second (``views/eco``)
+     - functional
+     - ``hdma_slow``
+     - ``hdma_typ``
+     - ``hdma_fast``
+   * - second (``views/eco``)
+     - scan shift
+     - ``hdma_shift_slow``
+     - ``hdma_shift_typ``
+     - ``hdma_shift_fast``
+
+Each model is written in a layout session of its own, with only its corner's
+libraries loaded, because with several corners loaded the fast model takes the
+slow corner's delays and hides hold misses at the level above. The functional
+session extracts the corner's SPEF, and the shift session of the same corner
+is timed on that file. Each model is written from its mode's constraints
+without their ``set_driving_cell`` line, so that no arc counts the clock port's
+driver. The models hold the clock tree's delays and 10 fF on every output.
+
+The shift models hold ``scan_en`` and ``test_mode`` high and give both clocks
+the 40 ns shift period. Every ``scan_out`` has a clock-to-output arc from
+``clk``, ``scan_in[0]`` to ``scan_in[6]`` have setup and hold arcs to ``clk``,
+and ``scan_in[7]`` has them to ``pclk``, because chain 7 starts with the APB
+flops. Each reset is also synchronized into the other clock's domain, and test
+mode takes ``rst_n`` and ``presetn`` past their own synchronizers, so in the
+shift models both resets have setup and hold arcs to both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -204,33 +252,161 @@ at 0.88 times, with the technology LEF's via resistances.
 The following ports have no arc in the models: ``apb_enable``,
 ``apb_addr[1:0]`` and ``apb_wdata[31:2]`` (``apb_wdata[31:5]`` in the second
 revision), which drive no register, and ``scan_en`` and ``test_mode``, which
-the functional mode holds low. There is no
-model of the scan shift mode. The timing model also leaves out the path
-exceptions between ``clk`` and ``pclk`` (a bound of one core period on every
-crossing), so it can be tighter than the block's own timing there.
+each mode holds constant. The timing models also leave out the path exceptions
+between ``clk`` and ``pclk`` (a bound of one core period on every crossing), so
+they can be tighter than the block's own timing there.
+
+Derate
+------
+
+The block's constraints derate every cell and net delay by 5% for on-chip
+variation (0.95 early, 1.05 late). The model writer keeps this derate in the
+setup and hold arcs of the inputs and in the pulse width and period checks of
+the clocks. It leaves it out of the clock-to-output arcs, in both their early
+and their late tables, and out of the clock tree path arcs. A slow functional
+model of the base layout, written from the same constraints without their
+derate lines, had clock-to-output tables equal to the delivered model's, and
+setup and hold constraints 0.11 to 0.26 ns smaller.
+
+You must therefore derate the cell delays of your ``hdma`` instance by the
+block's own figures, early and late, and apply no other derate to it:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_hdma]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_hdma]
+
+Here ``u_hdma`` stands for your instance. A cell delay derate reaches only the
+clock-to-output arcs of the model, because its other arcs are timing checks.
+Set no ``-cell_check`` derate on the instance, which would count the block's
+derate twice on setup and hold. Give the derate without ``-clock``, because
+the timer takes a clock-to-output arc as data, although it holds the block's
+clock tree too. In OpenSTA an instance's derate takes the place of the global
+one, so your own derate on the rest of the chip does not add to it. The wires
+between the chip and the block's pins are yours and take your net derate.
+
+Without this correction every output leaves about 5% too early for setup and
+too late for hold, both on the optimistic side. ``make views-compare-cases`` on
+the base layout shows 0.151 ns of setup slack too much on ``link_valid`` at
+the slow corner, and 0.065 ns of hold slack too much on ``scan_out[0]`` in the
+shift model at the fast corner.
+
+Read-back and comparison
+------------------------
 
 The read-back fails when a model lacks a port of the final DEF, a supply pin, a
 clock-to-output arc on an output, or a setup or hold arc on a sampled input,
 when its voltage and temperature differ from its corner's, or when the delay of
-``link_valid`` does not fall from slow to typ to fast. It also fails on an
-abstract whose size, ports or supply layer differ from the layout or that uses
-TopMetal2, on a netlist whose ports differ from the DEF, and on constraints
-that lack a clock or drive their inputs. ``make views-cases`` spoils one view
-at a time (``tests/cases/views_*.sed``) and passes only when the read-back
-fails on each.
+``link_valid`` (``scan_out[0]`` in the shift models) does not fall from slow to
+typ to fast. In the shift models it also fails on a ``scan_out`` without an arc
+from ``clk``, and on a missing arc of ``scan_in`` or either reset to the clocks
+given above. It also fails on an abstract whose size, ports or supply layer
+differ from the layout or that uses TopMetal2, on a netlist whose ports differ
+from the DEF, and on constraints that lack a clock or drive their inputs.
+``make views-cases`` spoils one view at a time (``tests/cases/views_*.sed``)
+and passes only when the read-back fails on each.
 
-``make views-compare`` times each corner's model in a small wrapper and, in a
-session of its own, the block's netlist on that corner's SPEF, under the same
-constraints, and compares the setup and hold slack of every port. On both
-revisions (runs r05 and r06) all 180 ports were compared at each corner. The
-models are within 3 ps of the netlist on every output and every input setup,
-and within 36 ps, on the pessimistic side, on input hold, the largest being
-``apb_write`` at the slow corner (7 ps on ``apb_wdata[1:0]``, 2 ps or less
-elsewhere). The cause of the 36 ps was not found. The comparison reads both
-sides with the same derates, so it cannot show that the models' setup and hold
-arcs already hold the block's 5% derate while their clock-to-output arcs take
-yours, and it covers the functional mode only. ``make views-compare-cases``
-shows it catching two spoiled models.
+``make views-compare`` times each mode's model at each corner in a small
+wrapper and, in a session of its own, the block's netlist on that corner's
+SPEF, under the same constraints. The wrapper takes the constraints' derates
+off and applies the correction above to the model instance, and the flat
+netlist keeps the constraints' derates. The comparison gives the setup and hold
+slack of every port and prints the clock-to-output delay of every output on
+both sides, so that a clock-to-output arc that lacks or doubles the derate
+shows on each output.
+
+On both revisions all 180 ports were compared in each mode at each corner.
+The largest differences, model minus flat, were as follows (``make
+views-compare`` on the base layout and on the second revision's layout).
+
+.. list-table:: Largest differences of the models from flat timing, in ps
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Corner
+     - Output slack
+     - Input setup
+     - Input hold
+   * - base
+     - functional
+     - slow
+     - -2
+     - -1
+     - -36
+   * - base
+     - functional
+     - typ
+     - -2
+     - -2
+     - -21
+   * - base
+     - functional
+     - fast
+     - -1
+     - -1
+     - -15
+   * - base
+     - scan shift
+     - slow
+     - -2
+     - -1
+     - -36
+   * - base
+     - scan shift
+     - typ
+     - -2
+     - -2
+     - -21
+   * - base
+     - scan shift
+     - fast
+     - -1
+     - -1
+     - -15
+   * - second
+     - functional
+     - slow
+     - -3
+     - -1
+     - -36
+   * - second
+     - functional
+     - typ
+     - -2
+     - -1
+     - -21
+   * - second
+     - functional
+     - fast
+     - -1
+     - -1
+     - -15
+   * - second
+     - scan shift
+     - slow
+     - -3
+     - -1
+     - -36
+   * - second
+     - scan shift
+     - typ
+     - -2
+     - -1
+     - -21
+   * - second
+     - scan shift
+     - fast
+     - -1
+     - -1
+     - -15
+
+The outputs and input setup agree within 3 ps in every case. Input hold is
+pessimistic in the models by up to 36 ps, the largest being ``apb_write`` at
+the slow corner in both modes and revisions (up to 9 ps on
+``apb_wdata[4:0]``, 2 ps or less elsewhere). The cause of the 36 ps was not found. ``make views-compare-cases``
+shows the comparison catching three spoiled models and two wrappers without
+the derate correction (``tests/cases/compare_views_*.sed``).
 
 The abstract was not placed or routed at a level above, and the SPEF and SDC
 files were not read by another tool.

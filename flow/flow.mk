@@ -225,8 +225,9 @@ VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_FILES := $(VIEWS_DIR)/hdma.gds $(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_$(corner).lib $(VIEWS_DIR)/hdma_$(corner).spef) \
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_$(corner).lib $(VIEWS_DIR)/hdma_shift_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/hdma.gds $(VIEWS_DIR)/hdma.lef $(VIEWS_DIR)/hdma.v $(VIEWS_DIR)/hdma_pg.v $(VIEW_MODELS) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/hdma_$(mode).sdc)
 VIEW_SCRIPTS := flow/views.tcl flow/common.tcl flow/settings.tcl
 VIEWS_CASES := $(sort $(wildcard tests/cases/views_*.sed))
@@ -262,8 +263,14 @@ $(VIEWS_WORK)/%.sdc: constraints/hdma_%.sdc constraints/hdma_common.sdc
 # Write one corner's timing model and parasitics in a session of its own
 # With several corners loaded the fast model takes the slow corner's delays.
 $(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/func.sdc
-	$(call run_view,timing model and parasitics at the $* corner,VIEW=timing VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/func.sdc,timing_$*)
+	$(call run_view,timing model and parasitics at the $* corner,VIEW=timing VIEW_MODE=func VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/func.sdc,timing_$*)
 	$(call strip_writer,$(VIEWS_DIR)/hdma_$*.lib)
+
+# Write one corner's shift model on that corner's parasitics
+# Make takes this rule over the one above, whose stem is longer.
+$(VIEWS_DIR)/hdma_shift_%.lib: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/shift.sdc $(VIEWS_DIR)/hdma_%.spef
+	$(call run_view,shift timing model at the $* corner,VIEW=timing VIEW_MODE=shift VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/shift.sdc,timing_shift_$*)
+	$(call strip_writer,$@)
 
 # Write each mode's constraints after the tree
 $(VIEWS_DIR)/hdma_%.sdc: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/%.sdc
@@ -293,8 +300,8 @@ $(VIEWS_WORK)/check.done: $(VIEW_FILES) $(LAYOUT_DIR)/$(VIEW_STAGE).def
 VIEWS_COMMITTED ?= views/base
 views-copy: $(VIEWS_WORK)/check.done
 	@mkdir -p $(VIEWS_COMMITTED)
-	@cp $(VIEWS_DIR)/hdma.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_$(corner).lib) $(VIEWS_COMMITTED)/
-	@echo "Views: copied the abstract and $(words $(VIEW_CORNERS)) timing models into $(VIEWS_COMMITTED)"
+	@cp $(VIEWS_DIR)/hdma.lef $(VIEW_MODELS) $(VIEWS_COMMITTED)/
+	@echo "Views: copied the abstract and $(words $(VIEW_MODELS)) timing models into $(VIEWS_COMMITTED)"
 
 # See the read-back fail on each bad view
 # A case is a sed script that spoils the view named on its view line.
@@ -324,7 +331,7 @@ views-cases: $(VIEWS_WORK)/check.done
 	if [ -n "$$missed" ]; then echo "Views cases not caught:$$missed"; exit 1; fi; \
 	echo "Views cases: all $(words $(VIEWS_CASES)) fail as they should"
 
-# Compare each corner's timing model with the flat netlist on its parasitics
+# Compare each mode's timing model at each corner with the flat netlist on its parasitics
 # A difference is reported. A port missing or timed on one side only fails.
 COMPARE_SCRIPT := scripts/compare_views.tcl
 COMPARE_CASES := $(sort $(wildcard tests/cases/compare_views_*.sed))
@@ -332,15 +339,19 @@ COMPARE_CASES := $(sort $(wildcard tests/cases/compare_views_*.sed))
 .PHONY: views-compare views-compare-cases
 views-compare: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	    VIEWS_BUILD=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) -no_splash $(COMPARE_SCRIPT) || status=1; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        VIEWS_BUILD=$(VIEWS_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner COMPARE_CORRECTION=on \
+	            $(OPENROAD) -no_splash $(COMPARE_SCRIPT) || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
 # See the comparison catch each spoiled timing model
 # A case is a sed script on the model named on its view line. Its expect line
 # gives a fault kind, or a port, a check and the least difference in ns with
-# its sign.
+# its sign. A wrapper line "uncorrected" leaves the block's derate off the
+# model's delays, and the model may then stay as it is.
 # These cases are not named views_*, because the read-back passes them.
 views-compare-cases: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	@[ -n "$(COMPARE_CASES)" ] || { echo "Compare cases: none found in tests/cases"; exit 1; }
@@ -348,22 +359,28 @@ views-compare-cases: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	for case in $(COMPARE_CASES); do \
 	    file=$$(sed -n 's/^# view: //p' $$case); \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
-	    corner=$$(echo "$$file" | sed -n 's/^hdma_\([a-z]*\)\.lib$$/\1/p'); \
+	    wrapper=$$(sed -n 's/^# wrapper: //p' $$case); \
+	    corner=$$(echo "$$file" | sed -n 's/^hdma_\(shift_\)\{0,1\}\([a-z]*\)\.lib$$/\2/p'); \
+	    mode=func; case "$$file" in hdma_shift_*) mode=shift ;; esac; \
 	    work=$(VIEWS_WORK)/cases/$$(basename $$case .sed); \
 	    rm -rf $$work; mkdir -p $$work/work; \
 	    for view in hdma.v hdma.lef hdma_$$corner.spef; do ln -s $(abspath $(VIEWS_DIR))/$$view $$work/; done; \
-	    ln -s $(abspath $(VIEWS_WORK))/func.sdc $$work/work/; \
+	    ln -s $(abspath $(VIEWS_WORK))/$$mode.sdc $$work/work/; \
 	    [ -n "$$corner" ] && sed -f $$case $(VIEWS_DIR)/$$file > $$work/$$file; \
-	    if [ -z "$$corner" ] || [ -z "$$expected" ] || cmp -s $(VIEWS_DIR)/$$file $$work/$$file; then \
-	        echo "Case $$case: spoils no timing model or names no expectation"; missed="$$missed $$case"; continue; \
+	    correction=on; spoiled=no; \
+	    [ -n "$$corner" ] && ! cmp -s $(VIEWS_DIR)/$$file $$work/$$file && spoiled=yes; \
+	    case "$$wrapper" in uncorrected) correction=off; spoiled=yes ;; "") ;; *) spoiled=no ;; esac; \
+	    if [ -z "$$corner" ] || [ -z "$$expected" ] || [ $$spoiled = no ]; then \
+	        echo "Case $$case: spoils no timing model or wrapper, or names no expectation"; missed="$$missed $$case"; continue; \
 	    fi; \
-	    VIEWS_BUILD=$$work VIEW_CORNER=$$corner $(OPENROAD) -no_splash $(COMPARE_SCRIPT) > $$work/compare.log 2>&1; \
+	    VIEWS_BUILD=$$work VIEW_MODE=$$mode VIEW_CORNER=$$corner COMPARE_CORRECTION=$$correction \
+	        $(OPENROAD) -no_splash $(COMPARE_SCRIPT) > $$work/compare.log 2>&1; \
 	    status=$$?; \
 	    case "$$expected" in \
 	        FAIL*) shown=$$(grep -m1 "^$$expected:" $$work/compare.log); \
 	            [ $$status -ne 0 ] && [ -n "$$shown" ]; caught=$$? ;; \
 	        *) shown=$$(echo "$$expected" | awk 'NR == FNR { port = $$1; check = $$2; least = $$3; next } \
-	                $$1 == port && $$3 == check && $$6 * least > 0 && $$6 * $$6 >= least * least' - $$work/work/compare/compare_$$corner.txt); \
+	                $$1 == port && $$3 == check && $$6 * least > 0 && $$6 * $$6 >= least * least' - $$work/work/compare/compare_$${mode}_$$corner.txt); \
 	            [ $$status -eq 0 ] && [ -n "$$shown" ]; caught=$$? ;; \
 	    esac; \
 	    if [ $$caught -eq 0 ]; then \

@@ -5,13 +5,20 @@ set views $::env(VIEWS_BUILD)
 set view $::env(VIEW)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "12_final"}]
 
-# Corners of the timing views
+# Corners and modes of the timing views
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
+set model_names {func hdma_ shift hdma_shift_}
+
+# Library name of one mode's model at one corner, also its file name
+proc model_library {mode corner} {
+    return [dict get $::model_names $mode]$corner
+}
 
 # Open the final layout at one corner, on its extracted wires
 # The constraints are read after the extraction, so that the port delays count
-# from the register nearest the mean clock arrival on the routed tree.
-proc open_final {corner {spef ""}} {
+# from the register nearest the mean clock arrival on the routed tree. With
+# reuse set, the corner's SPEF is read as written, not extracted again.
+proc open_final {corner {spef ""} {reuse 0}} {
     if {![dict exists $::corner_libs $corner]} {
         utl::error FLW 60 "unknown corner '$corner', not one of [dict keys $::corner_libs]"
     }
@@ -22,6 +29,9 @@ proc open_final {corner {spef ""}} {
     }
     if {$spef eq ""} {
         extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    } elseif {$reuse} {
+        if {![file exists $spef]} { utl::error FLW 70 "$spef not found" }
+        read_spef $spef
     } else {
         restore_via_resistance
         extract_parasitics -ext_model_file $::extraction_rules
@@ -110,14 +120,25 @@ proc view_text {file} {
 switch $view {
     timing {
         set corner $::env(VIEW_CORNER)
-        open_final $corner $views/hdma_$corner.spef
-        wrote $views/hdma_$corner.spef
+        set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+        if {![dict exists $model_names $mode]} {
+            utl::error FLW 71 "unknown mode '$mode', not one of [dict keys $model_names]"
+        }
+
+        # Extract for the functional model, and time the shift model on the same SPEF
+        if {$mode eq "func"} {
+            open_final $corner $views/hdma_$corner.spef
+            wrote $views/hdma_$corner.spef
+        } else {
+            open_final $corner $views/hdma_$corner.spef 1
+        }
         report_worst_slack -max
         report_worst_slack -min
 
-        # Write the corner's timing model
-        write_timing_model -library_name hdma_$corner -cell_name hdma $views/hdma_$corner.lib
-        wrote $views/hdma_$corner.lib
+        # Write the mode's model at this corner
+        set library [model_library $mode $corner]
+        write_timing_model -library_name $library -cell_name hdma $views/$library.lib
+        wrote $views/$library.lib
     }
     abstract {
         read_db $build/$stage.odb
@@ -154,79 +175,100 @@ switch $view {
 
         # Read each timing model back alone
         # Every port of the DEF is a pin, every output has a clock-to-output arc,
-        # and the inputs that the clocks sample have setup and hold arcs.
+        # and the inputs that the clocks sample have setup and hold arcs. In
+        # shift, test mode takes both resets past their own synchronizers straight
+        # to the other domain's, so both clocks sample them.
         set sampled {
-            clk {ev_valid[*] ev_zone[*] ev_bin[*] frame_sync link_credit}
-            pclk {apb_sel apb_write}
+            func {
+                clk {ev_valid[*] ev_zone[*] ev_bin[*] frame_sync link_credit}
+                pclk {apb_sel apb_write}
+            }
+            shift {
+                clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                    ev_valid[*] ev_zone[*] ev_bin[*] frame_sync link_credit rst_n presetn}
+                pclk {scan_in[7] apb_sel apb_write rst_n presetn}
+            }
         }
-        set clock_to_output {}
-        foreach corner [dict keys $corner_libs] {
-            set file $views/hdma_$corner.lib
-            set text [view_text $file]
-            if {$text eq ""} continue
-            read_liberty $file
-            set cell [get_lib_cells -quiet hdma_$corner/hdma]
-            if {$cell eq ""} {
-                fault cell "$file holds no cell hdma in library hdma_$corner"
-                continue
-            }
-            set pins [lsort [lmap pin [get_lib_pins hdma_$corner/hdma/*] { get_name $pin }]]
-            foreach port $signals {
-                if {$port ni $pins} { fault ports "hdma_$corner.lib lacks $port" }
-            }
-            foreach pin $pins {
-                if {$pin ni $signals} { fault ports "hdma_$corner.lib has $pin, which the DEF lacks" }
-            }
-            foreach supply [dict get $ports supplies] {
-                if {![regexp "pg_pin\\(\"$supply\"\\)" $text]} { fault supplies "hdma_$corner.lib has no pg_pin $supply" }
-            }
-
-            set arcs {}
-            foreach arc_set [$cell timing_arc_sets] {
-                dict lappend arcs [[$arc_set to] name] "[[$arc_set from] name]:[$arc_set role]"
-            }
-            foreach pin [get_lib_pins hdma_$corner/hdma/*] {
-                if {[get_property $pin direction] ne "output"} continue
-                set found [expr {[dict exists $arcs [get_name $pin]] ? [dict get $arcs [get_name $pin]] : {}}]
-                if {"clk:Reg Clk to Q" ni $found && "pclk:Reg Clk to Q" ni $found} {
-                    fault arcs "hdma_$corner.lib has no clock-to-output arc on [get_name $pin]"
+        set launched {func {} shift {clk {scan_out[*]}}}
+        set ordered {func link_valid shift scan_out[0]}
+        foreach mode [dict keys $model_names] {
+            set clock_to_output {}
+            set order_pin [dict get $ordered $mode]
+            foreach corner [dict keys $corner_libs] {
+                set library [model_library $mode $corner]
+                set file $views/$library.lib
+                set text [view_text $file]
+                if {$text eq ""} continue
+                read_liberty $file
+                set cell [get_lib_cells -quiet $library/hdma]
+                if {$cell eq ""} {
+                    fault cell "$file holds no cell hdma in library $library"
+                    continue
                 }
-            }
-            dict for {clock patterns} $sampled {
-                foreach pin [get_lib_pins [lmap pattern $patterns { string cat hdma_$corner/hdma/ $pattern }]] {
+                set pins [lsort [lmap pin [get_lib_pins $library/hdma/*] { get_name $pin }]]
+                foreach port $signals {
+                    if {$port ni $pins} { fault ports "$library.lib lacks $port" }
+                }
+                foreach pin $pins {
+                    if {$pin ni $signals} { fault ports "$library.lib has $pin, which the DEF lacks" }
+                }
+                foreach supply [dict get $ports supplies] {
+                    if {![regexp "pg_pin\\(\"$supply\"\\)" $text]} { fault supplies "$library.lib has no pg_pin $supply" }
+                }
+
+                set arcs {}
+                foreach arc_set [$cell timing_arc_sets] {
+                    dict lappend arcs [[$arc_set to] name] "[[$arc_set from] name]:[$arc_set role]"
+                }
+                foreach pin [get_lib_pins $library/hdma/*] {
+                    if {[get_property $pin direction] ne "output"} continue
                     set found [expr {[dict exists $arcs [get_name $pin]] ? [dict get $arcs [get_name $pin]] : {}}]
-                    foreach role {setup hold} {
-                        if {"$clock:$role" ni $found} { fault arcs "hdma_$corner.lib has no $role arc from [get_name $pin] to $clock" }
+                    if {"clk:Reg Clk to Q" ni $found && "pclk:Reg Clk to Q" ni $found} {
+                        fault arcs "$library.lib has no clock-to-output arc on [get_name $pin]"
                     }
                 }
+                dict for {clock patterns} [dict get $launched $mode] {
+                    foreach pin [get_lib_pins [lmap pattern $patterns { string cat $library/hdma/ $pattern }]] {
+                        set found [expr {[dict exists $arcs [get_name $pin]] ? [dict get $arcs [get_name $pin]] : {}}]
+                        if {"$clock:Reg Clk to Q" ni $found} { fault arcs "$library.lib has no arc from $clock to [get_name $pin]" }
+                    }
+                }
+                dict for {clock patterns} [dict get $sampled $mode] {
+                    foreach pin [get_lib_pins [lmap pattern $patterns { string cat $library/hdma/ $pattern }]] {
+                        set found [expr {[dict exists $arcs [get_name $pin]] ? [dict get $arcs [get_name $pin]] : {}}]
+                        foreach role {setup hold} {
+                            if {"$clock:$role" ni $found} { fault arcs "$library.lib has no $role arc from [get_name $pin] to $clock" }
+                        }
+                    }
+                }
+
+                # Match the model's conditions to the corner's cell library
+                regexp {_(\d+)p(\d+)V_(m?)(\d+)C\.lib$} [lindex [dict get $corner_libs $corner] 0] -> volts decimals minus degrees
+                set voltage [expr {double("$volts.$decimals")}]
+                set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
+                if {![regexp {nom_voltage : ([-0-9.]+);} $text -> model_voltage]
+                    || ![regexp {nom_temperature : ([-0-9.]+);} $text -> model_temperature]
+                    || abs($model_voltage - $voltage) > 1e-6 || abs($model_temperature - $temperature) > 1e-6} {
+                    fault conditions "$library.lib is not at $voltage V and $temperature C"
+                }
+
+                # Take the first clock-to-output delay of the mode's ordering pin
+                set start [string first "pin(\"$order_pin\")" $text]
+                if {$start < 0 || ![regexp -start $start {cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $text -> delay]} {
+                    fault corners "$library.lib has no clock-to-output table on $order_pin"
+                } else {
+                    dict set clock_to_output $corner $delay
+                    puts "Views: $library.lib holds [llength $pins] pins and [dict size $arcs] timed pins, $order_pin $delay ns after its clock"
+                }
             }
 
-            # Match the model's conditions to the corner's cell library
-            regexp {_(\d+)p(\d+)V_(m?)(\d+)C\.lib$} [lindex [dict get $corner_libs $corner] 0] -> volts decimals minus degrees
-            set voltage [expr {double("$volts.$decimals")}]
-            set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
-            if {![regexp {nom_voltage : ([-0-9.]+);} $text -> model_voltage]
-                || ![regexp {nom_temperature : ([-0-9.]+);} $text -> model_temperature]
-                || abs($model_voltage - $voltage) > 1e-6 || abs($model_temperature - $temperature) > 1e-6} {
-                fault conditions "hdma_$corner.lib is not at $voltage V and $temperature C"
-            }
-
-            # Take the first clock-to-output delay of link_valid
-            set start [string first {pin("link_valid")} $text]
-            if {$start < 0 || ![regexp -start $start {cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $text -> delay]} {
-                fault corners "hdma_$corner.lib has no clock-to-output table on link_valid"
-            } else {
-                dict set clock_to_output $corner $delay
-                puts "Views: hdma_$corner.lib holds [llength $pins] pins and [dict size $arcs] timed pins, link_valid $delay ns after its clock"
-            }
-        }
-
-        # Order the corners by their clock-to-output delay
-        # A model written with several corners loaded takes the slow delays, which hides hold misses above.
-        if {[dict size $clock_to_output] == 3} {
-            lassign [lmap corner {slow typ fast} { dict get $clock_to_output $corner }] slow typ fast
-            if {!($slow > $typ && $typ > $fast)} {
-                fault corners "clock-to-output of link_valid is not slow > typ > fast ($slow, $typ, $fast ns)"
+            # Order the corners by their clock-to-output delay
+            # A model written with several corners loaded takes the slow delays, which hides hold misses above.
+            if {[dict size $clock_to_output] == 3} {
+                lassign [lmap corner {slow typ fast} { dict get $clock_to_output $corner }] slow typ fast
+                if {!($slow > $typ && $typ > $fast)} {
+                    fault corners "$mode: clock-to-output of $order_pin is not slow > typ > fast ($slow, $typ, $fast ns)"
+                }
             }
         }
 

@@ -73,8 +73,8 @@ Release 1.0 holds both revisions, each built from this repository alone:
   the ECO stage `flow/eco.tcl` on the base's final database, sign-off
   configuration `signoff/hdma_eco.toml`;
 - for each, the views that `make views` and `make eco-views` write (GDS, LEF,
-  both netlists, Liberty and SPEF for each corner, SDC for each mode), with
-  the LEF and Liberty committed in `views/`.
+  both netlists, Liberty of each mode and SPEF for each corner, SDC for each
+  mode), with the LEF and Liberty committed in `views/`.
 
 `make signoff` on a clean checkout rebuilds and signs off both. Release 1.0 is
 not signed off: `signoff run --release` on each revision fails on the open
@@ -95,9 +95,9 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make model-check` | the reference model's drain bound at 8, 16 and 32 bins |
 | `make gds` | the flow on to the routed and filled layout and its GDS |
 | `make signoff` | both revisions: for each, the views and their comparison, the whole sign-off run and the own checks (with their bad cases for the base) |
-| `make views` | the hand-off views: GDS, LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of each mode, read back |
-| `make views-compare` | each corner's timing model against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
-| `make own-cases`, `make views-cases` | the own checks and the view read-back, each seen failing on the bad inputs in `tests/cases` |
+| `make views` | the hand-off views: GDS, LEF, a Liberty model of each mode and SPEF for each corner, both netlists and the SDC of each mode, read back |
+| `make views-compare` | each mode's timing model at each corner against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
+| `make own-cases`, `make views-cases`, `make views-compare-cases` | the own checks, the view read-back and the view comparison, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
 | `make power-sources` | the chip's supply feed points of the final layout, written into the sign-off configuration |
 | `make picture` | a small picture of a layout |
