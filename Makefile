@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include scripts/own.mk
+include formal/mutants/mutants.mk
 ifdef ECO_BASE
 include flow/eco.mk
 endif

@@ -99,6 +99,7 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make views-compare` | each mode's timing model at each corner against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
 | `make own-cases`, `make views-cases`, `make views-compare-cases` | the own checks, the view read-back and the view comparison, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
+| `make mutant-proofs` | each surviving mutant checked against its unit as designed, on both revisions, with a control for each harness (`formal/mutants/README.rst`) |
 | `make power-sources` | the chip's supply feed points of the final layout, written into the sign-off configuration |
 | `make picture` | a small picture of a layout |
 | `make eco-source` | the second revision's sources: the patches in `eco/` applied to a copy in `build/eco/src` |
