@@ -94,6 +94,18 @@ corner with 50 ps uncertainty.
      - 76 cells added, 12 removed, 0 moved
      - 53.99%
      - `r06_late_change.rst <r06_late_change.rst>`_
+   * - r07
+     - 9988930
+     - the mutant check at patience 100 and property checks of its survivors
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23 and 22 of 30 mutants caught; 9 survivors proved
+     - not placed
+     - `r07_mutant_proofs.rst <r07_mutant_proofs.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
