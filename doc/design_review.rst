@@ -363,3 +363,74 @@ changed specification. The findings and their answers:
      - The interface says that bits without a field must be written 0, and
        gives a read-back that tells the revisions apart.
      - interface, Registers
+
+Both revisions at release 1.0
+-----------------------------
+
+Both revisions (runs r05 and r06, and a clean-checkout sign-off of both) were
+read against the requirements before release 1.0, without running a flow. The
+findings and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G
+     - The seven base survivors of the mutant check (3, 15, 19, 20, 26, 29,
+       30) and the second revision's eighth (17) were argued unobservable by
+       reasoning only. Neither the check's own proof at a longer time-out nor
+       a property check had been tried.
+     - high
+     - The check at patience 100 decided nothing, because its proofs still
+       stop at 20 s of CPU. A property check of each survivor's unit against
+       the unit as designed, under the specification's assumptions only,
+       proved all nine (98 of the control draw too), so the bench gains no
+       test. The scores stay 23 and 22 of 30, open in the pending list with
+       each survivor's proof as its reason.
+     - run r07; ``make mutant-proofs``
+   * - H
+     - The pending list held a row for the block's 1% share of the IR limit,
+       marked as a fault of sign-off. Included configuration files cannot
+       override one another by design, and sign-off holds each rail to the
+       specification's 3%, which passes.
+     - low
+     - The row is removed. The 1% share is the project's own budget from the
+       integration notes, held by own check ``ir-share``, which the README's
+       targets table names.
+     - own check ``ir-share``
+   * - I
+     - The second revision's X check simulated the base RTL for its RTL half,
+       against the second revision's netlist.
+     - low
+     - The check takes the revision's design file. A case that leaves MODE's
+       read-back bits unknown in the changed RTL, a line the base lacks, is
+       caught (unknown ``apb_rdata`` at 4,763 ns) and was passed while the
+       check read the base RTL.
+     - ``make eco-checks`` (``eco-cases``)
+   * - J
+     - A drain figure of the model at START_CREDITS 7 rose by 32 cycles where
+       15 packet changes of 2 cycles allow 30 (E5).
+     - low
+     - Traced: 30 cycles are the header waits, 2 at each change, and 2 are
+       code words, since the two figures come from different frames. On the
+       same set the threshold adds exactly 30 at 32 bins. The specification
+       says so under Drain bound, and the model is unchanged.
+     - model drain check, cases ``full`` and ``full7``
+   * - K
+     - The timing models left out scan shift, so the chip could not time
+       ``scan_in`` and ``scan_out`` against the block, and left the block's
+       derate out of clock-to-output.
+     - low
+     - Each revision has a shift model for each corner, written in a session
+       of its own and compared port by port with the block's own shift
+       timing (within 3 ps on outputs). The integration notes give the
+       instance derate that the chip applies to the clock-to-output arcs, and
+       the comparison, which now prints each output's clock-to-output delay,
+       fails without it (0.151 ns on ``link_valid`` at slow).
+     - ``make views-cases``, ``make views-compare-cases``
+
