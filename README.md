@@ -15,11 +15,10 @@ outline that the specification gives, with its RTL frozen. The second revision
 adds the START_CREDITS threshold of the late change (interface document,
 Start threshold) as a scripted ECO on the base's routed layout: 76 cells
 added, 12 removed and none moved, with SRAMs, pins, outline and clock tree as
-they were. Neither revision is signed off: both whole sign-off runs pass every
-check but the mutant score, which stays open in `signoff/pending` with its
-reasons. The figures come from runs r05 (base) and r06 (second revision) in
-`runs/`, whose layouts `make signoff` on a clean checkout of commit 4763971
-rebuilt byte for byte, except where another run is named.
+they were. Neither revision is signed off: both pass every sign-off check but
+the mutant score, which stays open in `signoff/pending`. The figures come from
+runs r05 (base) and r06 (second revision) in `runs/`, whose layouts later
+builds repeated byte for byte, except where another run is named.
 
 | Target | Specification | Base (r05) | Second revision (r06) | Source |
 |---|---|---|---|---|
@@ -34,26 +33,18 @@ rebuilt byte for byte, except where another run is named.
 | One-cycle loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | own check |
 | Idle power | at most 15% of load | 13.2% (1.664 of 12.581 mW) | 13.5% (1.698 of 12.614 mW) | own check |
 | Gated flops | at least 90% | 99.2% | 99.1% | own check |
-| Static IR drop | 3% per rail, 1% of it the block's | 0.052% VDD, 0.060% VSS, at the chip's TopMetal2 crossings | 0.052% VDD, 0.060% VSS | sign-off, own check |
+| Static IR drop | 3% per rail | 0.052% VDD, 0.060% VSS, at the chip's TopMetal2 crossings | 0.052% VDD, 0.060% VSS | sign-off |
+| The block's share of the IR drop | 1% per rail (integration notes) | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | own check `ir-share` |
 | Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | own check |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | sign-off |
+| Mutants caught | 26 of 30 | 23 of 30, every survivor proved unobservable (r07) | 22 of 30, every survivor proved unobservable (r07) | sign-off, `make mutant-proofs` |
 
-What stays open, each row in `signoff/pending`:
-
-- The mutant score: 23 of 30 on the base and 22 of 30 on the second revision,
-  where the bar is 26. A second, independent attempt at port-level tests on
-  the base reached the phase of each survivor and killed none; by reasoning over the
-  RTL none of them can change a port within the specification.
-- The block's 1% share of the IR limit is held by an own check, because
-  sign-off does not take a second, tighter `ir_drop_pct` beside the
-  specification's 3%.
-
-`make signoff` on a clean checkout of commit 4763971 with an empty build
-folder (101 minutes) rebuilt both layouts byte for byte and ended with
-SIGNOFF OPEN on each revision, the mutant score the only open item (base 30
-passed, second revision 31 passed), with all 9 own checks passing on each,
-all 12 own bad cases caught, and both revisions' views read back and compared
-with their flat timing.
+What stays open, in `signoff/pending`: the mutant score, 23 of 30 on the base
+and 22 of 30 on the second revision against a bar of 26. A property check of
+each survivor's unit against the unit as designed proved, under the
+specification's assumptions alone, that none of them can change an output
+(run r07), so no test can catch them. The sign-off check's own proofs stop at
+20 s of CPU even at a longer patience and decide none of them.
 
 ## RTL freeze
 
@@ -73,12 +64,13 @@ Release 1.0 holds both revisions, each built from this repository alone:
   the ECO stage `flow/eco.tcl` on the base's final database, sign-off
   configuration `signoff/hdma_eco.toml`;
 - for each, the views that `make views` and `make eco-views` write (GDS, LEF,
-  both netlists, Liberty of each mode and SPEF for each corner, SDC for each
-  mode), with the LEF and Liberty committed in `views/`.
+  both netlists, Liberty for each mode and corner, SPEF for each corner, SDC
+  for each mode), with the LEF and Liberty committed in `views/`. The chip
+  derates the clock-to-output arcs of the models as the integration notes
+  say.
 
-`make signoff` on a clean checkout rebuilds and signs off both. Release 1.0 is
-not signed off: `signoff run --release` on each revision fails on the open
-mutant score (runs r05 and r06 give the verdict lines).
+Release 1.0 is not signed off. `signoff run --release` gives SIGNOFF FAIL on
+each revision, with every check passing but the mutant score (run r08).
 
 ## Using it
 
