@@ -267,8 +267,11 @@ $(VIEWS_DIR)/hdma_%.lib $(VIEWS_DIR)/hdma_%.spef: $(VIEW_ODB) $(VIEW_SCRIPTS) $(
 	$(call strip_writer,$(VIEWS_DIR)/hdma_$*.lib)
 
 # Write one corner's shift model on that corner's parasitics
-# Make takes this rule over the one above, whose stem is longer.
-$(VIEWS_DIR)/hdma_shift_%.lib: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/shift.sdc $(VIEWS_DIR)/hdma_%.spef
+# The rule names its targets: as a plain pattern it lost to the one above
+# whenever the corner's SPEF was not built yet, which took shift_slow for a
+# functional corner.
+VIEW_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hdma_shift_$(corner).lib)
+$(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/hdma_shift_%.lib: $(VIEW_ODB) $(VIEW_SCRIPTS) $(VIEWS_WORK)/shift.sdc $(VIEWS_DIR)/hdma_%.spef
 	$(call run_view,shift timing model at the $* corner,VIEW=timing VIEW_MODE=shift VIEW_CORNER=$* LAYOUT_SDC=$(VIEWS_WORK)/shift.sdc,timing_shift_$*)
 	$(call strip_writer,$@)
 
