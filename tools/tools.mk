@@ -13,6 +13,10 @@ EQUIVALENCE := tclsh $(EQUIVALENCE_SCRIPT)
 # Cells by unit from a netlist that keeps its modules
 UNIT_CELLS := tclsh tools/unit_cells.tcl
 
+# Simulation of a testbench from a file list, one thread a run
+# $(call SIMULATE,FILE_LIST,TOP,SEED,PLUSARGS)
+SIMULATE = poppy sim --threads 1 --build-threads 1 -f $(1) --top $(2) --seed $(3) $(4)
+
 # Find the tools and print their versions
 .PHONY: check-tools
 check-tools:
