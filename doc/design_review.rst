@@ -302,13 +302,13 @@ changed specification. The findings and their answers:
        can also look like a request, and the core loads the last bus again,
        which applies its STATUS clear bits again. Both revisions.
      - medium
-     - None in the frozen RTL, where either outcome leaves a value that was
-       written and the next transfer restores MODE within 8 ``pclk``
-       cycles. The interface states both outcomes. A third flop in the
-       request synchronizers would order them, and is left to a later
-       revision.
-     - interface, Where requests meet in the second revision; not reachable
-       in simulation, where both chains move at the same edge
+     - None in the frozen RTL of the base and second revisions, where the
+       interface states both outcomes. The third revision puts a third flop
+       in each request synchronizer, so that no request that an APB reset
+       causes reaches the core before that reset (findings T1 to T5).
+     - register crossing test (``make cdc-test-expect``): with a synchronizer
+       model whose first stage resolves one edge late at random, the second
+       revision loses a sticky bit in every seed and the third passes
    * - E4
      - At START_CREDITS 7, a credit returned while the held count is below
        the threshold funds no header within 3 cycles.
@@ -433,4 +433,69 @@ findings and what answers each:
        the comparison, which now prints each output's clock-to-output delay,
        fails without it (0.151 ns on ``link_valid`` at slow).
      - ``make views-cases``, ``make views-compare-cases``
+
+Third revision
+--------------
+
+The third revision's change (a third flop in the core's request
+synchronizers) was reviewed before its layout by a reader who had no part in
+it, with the changed specification, the patch and the register crossing test.
+The RTL change held in every case worked through: both handshakes, both toggle
+directions, every phase, either first stage late, and the core reset against
+the acknowledges. The findings were in the text and in the test's bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The register crossing test held the third revision's core copy to 8
+       ``pclk`` cycles after the later reset release, where the specification
+       gives 9 after an APB reset (161.7 ns). Seeds 20, 61 and 107 fail at 8,
+       so the pass on seeds 1 to 4 was luck of the seeds.
+     - medium
+     - The third revision is tested against its own bounds: reads ready in
+       ``s + 6`` to ``s + 8`` and the copy within 9 ``pclk`` cycles. Seeds
+       20, 61 and 107 pass at 9, and the test runs 16 seeds.
+     - ``make cdc-test-expect``
+   * - T2
+     - A MODE write that starts in the first ``pclk`` cycle after an APB reset
+       is carried by the first transfer after the reset, since the APB side's
+       ``core_reset_sync`` holds transfers back for two more cycles. The text
+       said that transfer carries MODE = 0.
+     - low
+     - The specification (Resets, and Resets against the handshakes) and the
+       interface say that the transfer carries MODE as it stands when it
+       starts, and no clear bits.
+     - specification, Resets; interface, Where requests meet in the third
+       revision
+   * - T3
+     - A MODE write that starts in the cycle in which a transfer starts waits
+       for the acknowledge, which now comes up to one ``pclk`` cycle later:
+       125.2 to 133.3 ns against 100.2 to 125.0 ns, 25 ns later at 16 of 42
+       clock phases. The introductions said "one ``clk`` cycle later".
+     - low
+     - Both introductions give one ``clk`` cycle with no transfer under way
+       and up to one ``pclk`` and one ``clk`` cycle when the write waits.
+     - specification and interface, introductions and transfer timing
+   * - T4
+     - The Resets table said that the core holds both request synchronizers
+       at 0 during an APB reset. The RTL flushes them with the toggles, which
+       the reset holds at 0, and the model clears them. Nothing differs at a
+       port.
+     - low
+     - The table says "flushed to 0 by the request toggles".
+     - specification, Resets
+   * - T5
+     - Row E3 still said that the fix is left to a later revision and that
+       the fault is not reachable in simulation.
+     - low
+     - E3 names the third revision and the register crossing test, in which
+       the second revision fails in every seed.
+     - this table
 

@@ -12,6 +12,14 @@ holds enough link credits. Everything below holds for both revisions, except
 where a passage is marked as the second revision's. With START_CREDITS at 0,
 its reset value, the second revision behaves exactly as the base revision.
 
+A third revision keeps the second revision's registers and link behavior and
+orders the register crossings against the APB reset, so that an APB reset
+never makes the core load the configuration again. In exchange a STATUS or
+counter read takes one ``pclk`` cycle longer at some phases of the clocks, and
+MODE reaches the core one ``clk`` cycle later when no transfer is under way, or
+up to one ``pclk`` cycle and one ``clk`` cycle later when the write waits for a
+transfer. Passages of the third revision are marked as such.
+
 Ports
 -----
 
@@ -234,6 +242,10 @@ registered, so it rises in the following cycle at the earliest.
      - ``s + 5`` or ``s + 6``, by the phase of ``clk`` against ``pclk``, and
        ``s + 7`` where a synchronizer's first stage resolves late
      - the values of the core in the cycle the snapshot was taken
+   * - STATUS or counter read, third revision
+     - ``s + 6`` at every phase at the nominal clocks, and at most ``s + 8``
+       where a synchronizer's first stage resolves late
+     - as above
    * - core register while the core is in reset
      - ``s + 1``
      - ``apb_slverr``
@@ -241,10 +253,11 @@ registered, so it rises in the following cycle at the earliest.
      - ``s + 1``
      - ``apb_slverr``
 
-The snapshot handshake is a toggle request through two ``clk`` flops and a
-toggle acknowledge through three ``pclk`` flops. The specification's section on
-configuration and read-back gives its registers, which fix the cycle of
-``apb_ready`` exactly for given clock phases.
+The snapshot handshake is a toggle request through two ``clk`` flops (three
+in the third revision) and a toggle acknowledge through three ``pclk`` flops.
+The specification's section on configuration and read-back gives its
+registers, which fix the cycle of ``apb_ready`` exactly for given clock
+phases.
 
 A transfer completes in the cycle in which ``apb_sel``, ``apb_enable`` and
 ``apb_ready`` are high. ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 in
@@ -276,7 +289,8 @@ to and including cycle ``t - 1``, less any credit that was dropped. A header
 may be on the link in cycle ``u`` only if the credits held in cycle ``u - 1``
 are at least the core's copy of START_CREDITS, and at least 1. The core's copy
 follows MODE by one configuration transfer, so it lags a write, and an APB
-reset, by up to 8 ``pclk`` cycles. So a header that is ready is on the link in the
+reset, by up to 8 ``pclk`` cycles (10 after a write and 9 after an APB reset
+in the third revision). So a header that is ready is on the link in the
 cycle after the one in which the credits held first reach START_CREDITS, and
 the credit returned by a pulse in cycle ``c`` already counts in cycle
 ``c + 1``. The words after the header are sent as in the base revision, one
@@ -307,7 +321,12 @@ reach START_CREDITS. A credit that leaves the count below START_CREDITS funds
 no header, which is the purpose of the threshold.
 
 To tell the revisions apart, write MODE with START_CREDITS 1 while ENABLE is 0
-and read it back: the base revision reads bits 4:2 as 0.
+and read it back: the base revision reads bits 4:2 as 0. At the ports the
+third revision differs from the second in timing, and in that an APB reset
+never applies STATUS clear bits a second time. A STATUS read that completes in cycle
+``s + 5`` shows the second revision (at the nominal clocks about two start
+cycles in five give ``s + 5`` there), because the third revision never
+completes one before ``s + 6``.
 
 Where requests meet
 -------------------
@@ -427,10 +446,41 @@ prefetch buffer and the block holds at least one credit.
        because the zero-fill and two frame syncs come first.
    * - MODE read
      - ``{START_CREDITS, RAW, ENABLE}`` in bits 4:0, as written
-   * - APB reset while a configuration transfer is under way (both
-       revisions)
+   * - APB reset while a configuration transfer is under way, or after one
+       (base and second revisions)
      - the request toggle and the reset reach the core through two-flop
        synchronizers of equal length, so the transfer may land or not. If it
        lands, the core uses the values written before the reset until the
        transfer that follows the reset lands. The core may also load the bus
        of the last transfer again, which applies its STATUS clear bits again.
+
+Where requests meet in the third revision
+-----------------------------------------
+
+These outcomes replace the last row of the table above. The specification's
+section on resets against the handshakes gives each phase of both handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB reset while a configuration transfer is under way
+     - the transfer lands once or not at all. If it lands, the core uses the
+       values written before the reset until the transfer that follows the
+       reset lands.
+   * - APB reset at any other time
+     - the core loads nothing until the transfer that follows the reset, which
+       carries MODE as it stands when that transfer starts (0 unless MODE was
+       written after the release) and no clear bits
+   * - STATUS write of 1 to a sticky bit, then an APB reset
+     - the clear is applied at most once, so a bit that was set again after
+       it stays set
+   * - APB reset while a STATUS or counter read waits
+     - the read is dropped with the APB state, as in the earlier revisions
+   * - Core reset while a STATUS or counter read waits
+     - ends with ``apb_slverr``, or with the snapshot taken before the reset
+       if its acknowledge was already on its way, as in the earlier revisions
+   * - MODE written in the cycle in which a transfer starts
+     - the new value reaches the core at the latest 10 ``pclk`` cycles after
+       the end of the write's start cycle, against 8 in the earlier revisions

@@ -16,9 +16,19 @@ plan.
 
 The block ships in two revisions. The second revision adds a start threshold,
 the MODE field START_CREDITS, which the scheduler must reach in credits held
-before it starts a zone packet. The text describes both revisions, and the
-passages that belong to the second revision alone are marked as such. With
-START_CREDITS at 0 the second revision behaves exactly as the base revision.
+before it starts a zone packet. With START_CREDITS at 0 the second revision
+behaves exactly as the base revision.
+
+A third revision is the second with the register crossings ordered against the
+APB reset. Its two request synchronizers in the core have three flops, so a
+request that an APB reset causes can never reach the core ahead of that reset.
+This makes the configuration transfer and the snapshot handshake one ``clk``
+cycle longer, and a write that waits for a transfer up to one ``pclk`` cycle
+and one ``clk`` cycle longer. Everything said of the second revision holds for the third
+unless a passage says otherwise.
+
+The text describes all three revisions, and the passages that belong to a
+later revision alone are marked as such.
 
 Terms
 -----
@@ -455,7 +465,7 @@ part of the port timing:
    * - ``cfg_pending``
      - pclk
      - a transfer is due; 1 after an APB reset and while the core is in reset
-   * - ``cfg_req_sync`` (2 flops), ``cfg_ack``
+   * - ``cfg_req_sync`` (2 flops, 3 in the third revision), ``cfg_ack``
      - clk
      - synchronizer and toggle of the core side
    * - ``cfg_ack_sync`` (3 flops)
@@ -464,7 +474,8 @@ part of the port timing:
    * - ``snap_req``
      - pclk
      - snapshot request toggle
-   * - ``snap_req_sync`` (2 flops), ``snap_ack``, ``snapshot``
+   * - ``snap_req_sync`` (2 flops, 3 in the third revision), ``snap_ack``,
+       ``snapshot``
      - clk
      - synchronizer, toggle and held snapshot of STATUS and the counters
    * - ``snap_ack_sync`` (3 flops)
@@ -528,10 +539,51 @@ decided on the old value. A header that waits in cycle ``k`` and meets the new
 value in cycle ``k + 1`` is granted in ``k + 1`` and is on the link in
 ``k + 2``.
 
+In the third revision ``cfg_req_sync`` has three flops, so cycle ``k`` begins
+at the third ``clk`` edge after the toggle, one ``clk`` cycle later than above.
+Every value that a configuration transfer carries (ENABLE, RAW, START_CREDITS
+and the clear bits) lands one ``clk`` cycle later. The figures below assume
+crossing wires that are short against a ``clk`` period. The worst cases count
+the first flop of every synchronizer on the way as resolving one cycle late,
+which also covers crossing delays up to the one-period bound of the
+constraints.
+
+.. list-table:: From the end of MODE write cycle ``s`` to the core's new copy
+   :header-rows: 1
+
+   * - Case
+     - Base and second revision
+     - Third revision
+   * - No transfer under way, by the phase of ``clk`` against ``pclk``
+     - 36.7 to 45 ns
+     - 45 to 53.3 ns
+   * - No transfer under way, first flop of ``cfg_req_sync`` late
+     - up to 53.3 ns
+     - up to 61.7 ns
+   * - Transfer started in cycle ``s``, by phase
+     - 100 to 125 ns
+     - 125 to 133.3 ns
+   * - Transfer started in cycle ``s``, every first flop late
+     - up to 153.3 ns (8 ``pclk`` cycles)
+     - up to 181.7 ns (10 ``pclk`` cycles)
+
 A snapshot read toggles ``snap_req``. In every cycle in which ``snap_req_sync``
 differs from ``snap_ack``, the core loads ``snapshot`` with STATUS and the
 counters and copies ``snap_req_sync`` into ``snap_ack``. The APB side completes
 the read in the cycle after ``snap_ack_sync`` equals ``snap_req``.
+
+A read that starts in ``pclk`` cycle ``s`` toggles ``snap_req`` at edge
+``s + 1``. The first flop of ``snap_req_sync`` takes the toggle at the next
+``clk`` edge, 0 to 8.3 ns later. In the base and second revisions ``snap_ack``
+toggles two ``clk`` periods after that, 16.7 to 25 ns after edge ``s + 1``. It
+is taken at edge ``s + 2`` or ``s + 3`` by phase, and ``apb_ready`` is high in
+cycle ``s + 5`` or ``s + 6``. At the nominal clocks about two of every five
+consecutive start cycles give ``s + 5``. In the third revision ``snap_ack``
+toggles 25 to 33.3 ns after edge ``s + 1``, at least 5 ns from any ``pclk``
+edge. It is always taken at edge ``s + 3``, so ``apb_ready`` is high in cycle
+``s + 6`` at every phase. With a late first flop in each of the two
+synchronizers it is high in cycle ``s + 8`` at the latest, against ``s + 7`` in
+the earlier revisions.
 
 ``cfg_bus`` and ``snapshot`` have no reset, so that a reset of one domain never
 changes a value that the other domain may be loading. Each is loaded before it
@@ -542,6 +594,13 @@ core reset clears ``cfg_ack`` and ``snap_ack`` at once, and this cannot reach
 the APB side before the reset itself does. A read that sees the core reset and
 the acknowledge in the same cycle ends with ``apb_slverr``, because the reset
 takes priority.
+
+In the base and second revisions the request synchronizers have as many flops
+as ``apb_reset_sync``, which leaves the APB reset unordered against the
+requests (see `Resets against the handshakes (third revision)`_). The third
+revision gives each request synchronizer one flop more than
+``apb_reset_sync``, as the acknowledge synchronizers already have against
+``core_reset_sync``.
 
 Resets
 ~~~~~~
@@ -575,13 +634,21 @@ by the other domain's reset.
    * - ``presetn``
      - 4 pclk cycles and 4 clk cycles (80 ns at the nominal clocks)
      - MODE (to 0), the APB state, both request toggles, ``cfg_pending`` (to 1)
-     - While ``apb_reset_sync`` shows the reset, the core holds ``cfg_ack``,
-       ``snap_ack`` and both request synchronizers at 0. The core's
+     - While ``apb_reset_sync`` shows the reset, the core holds ``cfg_ack``
+       and ``snap_ack`` at 0, and both request synchronizers are flushed to 0
+       by the request toggles, which the reset holds at 0. The core's
        configuration copy and the snapshot keep their values until the next
-       transfer, which carries MODE = 0.
+       transfer, which carries MODE as it stands when it starts (0 unless
+       MODE was written after the release).
 
 After either reset the core's copy of the configuration equals MODE again
-within 8 pclk cycles of the later release.
+within 8 pclk cycles of the later release. In the third revision this takes up
+to 9 pclk cycles after an APB reset (161.7 ns from the rise of ``presetn``,
+with every first flop late) and stays within 8 after a core reset.
+
+The minimum low times are the same in all three revisions. During an APB reset
+of 4 ``clk`` cycles both request synchronizers are flushed to 0, three flops
+included, long before ``apb_reset_sync`` shows the release.
 
 In the second revision ``presetn`` resets MODE.START_CREDITS to 0 with the rest
 of MODE, and ``rst_n`` resets the core's copy to 0. After an APB reset alone
@@ -597,6 +664,153 @@ drops the packet under way. The packetizer must return every credit that it
 still owes before the block sends its first word after the reset (those are
 dropped without an error), and must drop an unfinished packet at the next start
 of packet.
+
+Resets against the handshakes (third revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset changes the toggles of its own domain at once. ``presetn`` clears
+``cfg_req`` and ``snap_req``, and ``rst_n`` clears ``cfg_ack`` and
+``snap_ack``. The other domain must see the reset no later than it sees that
+change, or the change passes for a request or an acknowledge. The third
+revision keeps this rule in both directions. No request that an APB reset
+causes reaches the core before that reset does, and no acknowledge that a core
+reset causes reaches the APB side before that reset does. This holds whichever
+cycle each synchronizer's first flop resolves in, given that each resolves at
+most one cycle late.
+
+Let the first ``clk`` edge that can take the fall of ``presetn`` be edge
+``E``. Each first flop takes the new value at ``E``, or at ``E + 1`` if it
+resolves late. The core gates every load with ``apb_running``, which is the
+last flop of ``apb_reset_sync``.
+
+.. list-table:: APB reset against a request synchronizer, first cycle with the new value
+   :header-rows: 1
+
+   * - Reset first flop
+     - Request first flop
+     - ``apb_running`` 0
+     - Request fall, 2 flops
+     - Request fall, 3 flops (third revision)
+   * - ``E``
+     - ``E``
+     - ``E + 1``
+     - ``E + 1``
+     - ``E + 2``
+   * - ``E``
+     - ``E + 1``
+     - ``E + 1``
+     - ``E + 2``
+     - ``E + 3``
+   * - ``E + 1``
+     - ``E``
+     - ``E + 2``
+     - ``E + 1``, taken as a request
+     - ``E + 2``
+   * - ``E + 1``
+     - ``E + 1``
+     - ``E + 2``
+     - ``E + 2``
+     - ``E + 3``
+
+With three flops a request fall never arrives before ``apb_running`` is 0, and
+in the cycle in which ``apb_running`` is 0 the core loads nothing and clears
+both acknowledges. With two flops the third row loads the held bus again
+whenever ``cfg_ack`` is 1 at that point. The same rows hold for ``snap_req``.
+
+The reverse direction already holds in every revision. With ``P`` the first
+``pclk`` edge that can take the fall of ``rst_n``, ``core_reset_sync`` (two
+flops) shows the reset from ``P + 1`` or ``P + 2``, and the fall of an
+acknowledge reaches the last flop of its three-flop synchronizer from ``P + 2``
+or ``P + 3``. The APB side starts a transfer and completes a read only while
+``core_reset_sync`` shows the core running, so a fall that arrives in the same
+cycle as the reset is not taken.
+
+The argument needs the fall of the reset to reach its first flop less than one
+period of the receiving clock after the fall of the toggle reaches its own.
+The toggle falls after the reset, through the toggle's own flop, so in the
+core this holds while the path from the APB reset synchronizer to
+``apb_reset_sync`` is shorter than one ``clk`` period. On the APB side the
+margin is a whole ``pclk`` period.
+
+The tables give the outcome by phase. A phase is named by the request toggle
+and the acknowledge toggle just before the reset.
+
+.. list-table:: APB reset, by phase of each handshake (third revision)
+   :header-rows: 1
+
+   * - Request
+     - Acknowledge
+     - Phase
+     - Configuration
+     - Snapshot
+   * - 0
+     - 0
+     - idle
+     - nothing is loaded
+     - nothing is taken
+   * - 1
+     - 0
+     - request under way
+     - the transfer lands once or not at all, with the values written before
+       the reset. In the earlier revisions a transfer that lands may be
+       loaded a second time
+     - the snapshot is taken once or not at all, and no read returns it
+   * - 1
+     - 1
+     - acknowledged
+     - nothing is loaded. In the earlier revisions the bus may be loaded
+       again and its clear bits applied again
+     - nothing is taken. In the earlier revisions one more snapshot may be
+       taken, which no read returns
+   * - 0
+     - 1
+     - request under way
+     - as for request 1 and acknowledge 0
+     - as for request 1 and acknowledge 0
+
+In every phase the core then holds both acknowledges at 0, and after the
+release the first transfer carries MODE as it stands when it starts (0 unless
+MODE was written after the release) and no clear bits, since a STATUS write
+ends with ``apb_slverr`` until the APB side's ``core_reset_sync``, which the
+APB reset clears, shows the core running again two ``pclk`` cycles after the
+release. A STATUS clear
+bit is therefore applied at most once for each write that set it.
+
+.. list-table:: Core reset, by phase of each handshake (all revisions)
+   :header-rows: 1
+
+   * - Request
+     - Acknowledge
+     - Configuration
+     - Snapshot
+   * - 0
+     - 0
+     - a transfer that is due may start before the APB side sees the reset,
+       and the core, in reset, never loads it
+     - a read that starts before the APB side sees the reset ends with
+       ``apb_slverr``
+   * - 1
+     - 0
+     - no acknowledge comes
+     - the waiting read ends with ``apb_slverr``
+   * - 1
+     - 1
+     - the acknowledge falls, which holds back a new transfer
+     - a read whose acknowledge is still on its way ends with the snapshot
+       taken before the reset if the acknowledge arrives first, or with
+       ``apb_slverr``
+   * - 0
+     - 1
+     - the acknowledge falls, which would look like an acknowledge. It
+       arrives no earlier than the reset, so no transfer starts on it
+     - the waiting read ends with ``apb_slverr`` and never returns the
+       previous snapshot
+
+In every phase the APB side then clears both requests and sets ``cfg_pending``,
+and MODE is sent again after the core leaves reset.
+
+The change adds two ``clk`` flops and no gate. Neither flop has an enable, so
+synthesis gives them no clock gate, as for the other synchronizer flops.
 
 Structure
 ---------
