@@ -3,6 +3,7 @@
 include flow/flow.mk
 include scripts/own.mk
 include formal/mutants/mutants.mk
+include scripts/cdc.mk
 ifdef ECO_BASE
 include flow/eco.mk
 endif
@@ -13,6 +14,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all test function model-check picture signoff power-sources
 .PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-cases eco-signoff
+.PHONY: eco2-source eco2-function eco2-model-check eco2-gds eco2-equivalence eco2-views eco2-views-copy eco2-checks eco2-signoff
 
 # Second revision
 # The late change is a patch on a copy of the frozen sources, and its layout a
@@ -52,10 +54,11 @@ picture: $(PICTURE_DEF) scripts/layout_image.tcl
 	@echo "Picture: $(PICTURE)"
 
 # Write the chip's supply feed points of the final layout into the sign-off configuration
-# The late change keeps the grid, so both revisions take the same points.
+# The ECOs keep the grid, so every revision takes the same points.
 power-sources: $(FINAL_DEF)
 	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG)
 	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG)
+	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO2_CONFIG)
 
 # Copy the sources and apply the late change's patches
 eco-source: $(ECO_SOURCE)/design.json
@@ -136,6 +139,72 @@ eco-signoff: eco-gds
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(ECO_MAKE) own-checks $(ECO_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco-cases || status=1; \
+	exit $$status
+
+# Third revision
+# Its patches go on a copy of the second revision's patched sources.
+ECO2_SOURCE := build/eco2/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+
+# Copy the second revision's sources and apply the third revision's patches
+eco2-source: $(ECO2_SOURCE)/design.json
+
+$(eval $(call source_stamp,eco2_source,$(ECO2_PATCHES) design.json scripts/eco_design.py))
+$(ECO2_SOURCE)/design.json: $(ECO_SOURCE)/design.json $(SUMS_DIR)/eco2_source.sum
+	@rm -rf $(ECO2_SOURCE)
+	@mkdir -p $(ECO2_SOURCE)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(ECO2_SOURCE)/
+	@for patch in $(ECO2_PATCHES); do \
+	    echo "ECO2: applying $$patch to $(ECO2_SOURCE)"; \
+	    patch -d $(ECO2_SOURCE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch \
+	        || { rm -rf $(ECO2_SOURCE); exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(ECO2_SOURCE) > $@.new && mv $@.new $@
+
+# The third revision's layout is the ECO stage again, on the second revision's
+# final database, in a build of its own.
+ECO2_CONFIG := signoff/hdma_eco2.toml
+ECO2_FLOW := build/eco2/flow
+ECO2_LAYOUT := $(ECO2_FLOW)/layout
+ECO2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO2_FLOW) RTL_FILES="$(addprefix $(ECO2_SOURCE)/,$(RTL_FILES))" \
+    ECO_BASE=$(ECO_LAYOUT) ECO_BASE_STAGE=eco
+
+# Testbench, coverage and mutants of the third revision
+eco2-function: eco2-source
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/eco2_function
+
+# Drain bound of the third revision's model
+eco2-model-check: eco2-source
+	@BUILD_DIR=$(abspath build/eco2/model) $(ECO2_SOURCE)/model/run_drain_check.sh
+
+# The third revision on the second revision's final layout, to GDS
+eco2-gds: eco2-source eco-gds
+	@$(ECO2_MAKE) eco-stream
+
+# The third revision's layout proved equal to its RTL
+eco2-equivalence: eco2-source eco-gds
+	@$(ECO2_MAKE) eco-proof
+
+# Hand-off views of the third revision, read back
+eco2-views: eco2-gds
+	@$(ECO2_MAKE) views views-cases views-compare VIEW_STAGE=eco VIEW_GDS=$(ECO2_LAYOUT)/eco.gds
+
+eco2-views-copy: eco2-gds
+	@$(ECO2_MAKE) views-copy VIEW_STAGE=eco VIEW_GDS=$(ECO2_LAYOUT)/eco.gds VIEWS_COMMITTED=views/eco2
+
+# Own checks of the third revision's layout
+ECO2_OWN = DESIGN_DEF=$(ECO2_LAYOUT)/eco.def DESIGN_NETLIST=$(ECO2_LAYOUT)/eco.v GDS=$(ECO2_LAYOUT)/eco.gds \
+    IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco2/report.json DESIGN_JSON=$(ECO2_SOURCE)/design.json
+eco2-checks: eco2-gds
+	@$(ECO2_MAKE) own-checks $(ECO2_OWN)
+
+# Whole sign-off of the third revision, after its views
+eco2-signoff: eco2-gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO2_CONFIG) --check || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(ECO2_MAKE) own-checks $(ECO2_OWN) || status=1; \
 	exit $$status
 
 # Whole sign-off of both revisions: the base's views, its sign-off run, own

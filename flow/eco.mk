@@ -1,8 +1,10 @@
 # Late change on the routed base layout
-# Run in a build of its own: FLOW_BUILD names it, RTL_FILES the changed RTL and
-# ECO_BASE the base build's layout folder, whose files are read, never made here.
+# Run in a build of its own: FLOW_BUILD names it, RTL_FILES the changed RTL,
+# ECO_BASE the layout folder of the revision below and ECO_BASE_STAGE its final
+# stage, whose files are read, never made here.
 
 ECO_BASE ?= build/flow/layout
+ECO_BASE_STAGE ?= 12_final
 ECO_DIR := $(LAYOUT_DIR)
 ECO_PATCH := $(ECO_DIR)/eco_patch.txt
 ECO_DEF := $(ECO_DIR)/eco.def
@@ -14,11 +16,11 @@ ECO_SETTING = $(shell echo 'source flow/settings.tcl; puts [join $$$(1)]' | tcls
 # Compute the patch from the base netlist to the new synthesis
 eco-patch: $(ECO_PATCH)
 
-$(eval $(call source_stamp,eco_patch,$(ECO_BASE)/12_final.v $(ECO_BASE)/12_final.def scripts/eco_patch.py flow/settings.tcl))
+$(eval $(call source_stamp,eco_patch,$(ECO_BASE)/$(ECO_BASE_STAGE).v $(ECO_BASE)/$(ECO_BASE_STAGE).def scripts/eco_patch.py flow/settings.tcl))
 $(ECO_PATCH): $(SYNTH_DIR)/hdma.v $(SUMS_DIR)/eco_patch.sum
 	@mkdir -p $(ECO_DIR)
-	@echo "ECO: patch from $(ECO_BASE)/12_final.v to $(SYNTH_DIR)/hdma.v"
-	@python3 scripts/eco_patch.py --base $(ECO_BASE)/12_final.v --base-def $(ECO_BASE)/12_final.def --new $(SYNTH_DIR)/hdma.v \
+	@echo "ECO: patch from $(ECO_BASE)/$(ECO_BASE_STAGE).v to $(SYNTH_DIR)/hdma.v"
+	@python3 scripts/eco_patch.py --base $(ECO_BASE)/$(ECO_BASE_STAGE).v --base-def $(ECO_BASE)/$(ECO_BASE_STAGE).def --new $(SYNTH_DIR)/hdma.v \
 	    $(foreach lib,$(call ECO_SETTING,slow_libs),--liberty $(lib)) \
 	    --scan-twins $(call ECO_SETTING,scan_twins) --chains $(call ECO_SETTING,scan_chain_count) \
 	    --scan-balance $(call ECO_SETTING,scan_balance) --patterns 4096 \
@@ -30,12 +32,12 @@ $(ECO_PATCH): $(SYNTH_DIR)/hdma.v $(SUMS_DIR)/eco_patch.sum
 # Apply the patch to a copy of the base database, then place, route and fill
 eco: $(ECO_DIR)/eco.odb
 
-$(eval $(call source_stamp,eco,$(ECO_BASE)/12_final.odb flow/eco.tcl $(FLOW_ROUTE)))
+$(eval $(call source_stamp,eco,$(ECO_BASE)/$(ECO_BASE_STAGE).odb flow/eco.tcl $(FLOW_ROUTE)))
 $(ECO_DIR)/eco.odb: $(ECO_PATCH) $(SUMS_DIR)/eco.sum
 	@mkdir -p $(ECO_DIR)
-	@cp $(ECO_BASE)/12_final.odb $(ECO_DIR)/base.odb
-	@cp $(ECO_BASE)/12_final.def $(ECO_DIR)/base.def
-	@echo "Layout: eco, from $(ECO_BASE)/12_final.odb"
+	@cp $(ECO_BASE)/$(ECO_BASE_STAGE).odb $(ECO_DIR)/base.odb
+	@cp $(ECO_BASE)/$(ECO_BASE_STAGE).def $(ECO_DIR)/base.def
+	@echo "Layout: eco, from $(ECO_BASE)/$(ECO_BASE_STAGE).odb"
 	@LAYOUT_BUILD=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) \
 	    $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -h "^ECO: [^u]\|^worst slack\|^tns\|^Design area" $(ECO_DIR)/eco.log

@@ -92,13 +92,16 @@ while {[gets $patch line] >= 0} {
     switch [lindex $fields 0] {
         net {
             set name [lindex $fields 1]
-            dict set net_of $name [odb::dbNet_create $block [escaped $name]]
+            set net [odb::dbNet_create $block [escaped $name]]
+            if {$net eq "NULL"} { utl::error FLW 70 "patch adds net $name, which the layout already has" }
+            dict set net_of $name $net
         }
         cell - flop {
             lassign $fields kind name master_name
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} { utl::error FLW 60 "patch line names an unknown cell $master_name: $line" }
             set inst [odb::dbInst_create $block $master [escaped $name]]
+            if {$inst eq "NULL"} { utl::error FLW 71 "patch adds cell $name, which the layout already has" }
             dict set inst_of $name $inst
             lappend new_cells $inst
             if {$kind eq "flop"} {
@@ -309,6 +312,7 @@ global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
+set patch_routes [dict size $touched]
 
 # Time the patched layout on extracted wires
 # Global-route estimates of the base's routed nets read some slews far over
@@ -423,6 +427,7 @@ puts "ECO: no base cell moved, clock tree of [llength $clock_cells] cells kept, 
 # Count the change against its limits
 set added [expr {[llength $new_cells] + [llength $repair_cells] + $diodes}]
 puts "ECO: $added cells added ([llength $new_cells] patched, [llength $repair_cells] by repair, $diodes diodes), $removed_cells removed, $moved_pins pins moved"
+puts "ECO: [dict size $touched] nets rerouted ($patch_routes by the patch, [expr {[dict size $touched] - $patch_routes}] by repair)"
 if {$added > $added_limit || $moved_pins > $moved_limit} {
     utl::error FLW 68 "the change adds $added cells and moves $moved_pins pins, over $added_limit and $moved_limit"
 }
@@ -436,24 +441,36 @@ extract_corners
 report_clock_tree $build/eco_clock.rpt [list $clock_skew_limit $clock_insertion_limit]
 report_stage_timing eco
 
-# Report the paths through the change at both corners
+# Report the paths through the change and into the new flops at both corners
+# A new flop's data pin can hang on a base net with no new cell before it, so
+# its own inputs are queried too, all but the clock pin on its leaf.
+set leaf_nets [lmap flop $new_flops { [[[dict get $inst_of [lindex $flop 1]] findITerm X] getNet] getName }]
 set change_pins {}
+set flop_pins {}
 foreach inst [concat $new_cells $repair_cells] {
     foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            lappend change_pins [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+        if {[$term getNet] eq "NULL"} continue
+        set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+        if {[$term isOutputSignal]} {
+            lappend change_pins $pin
+        } elseif {[$inst findITerm Q] ne "NULL" && [$term isInputSignal] && [[$term getNet] getName] ni $leaf_nets} {
+            lappend flop_pins $pin
         }
     }
 }
-report_checks -path_delay max -corner slow -through $change_pins -group_path_count 5 \
-    -format full_clock_expanded > $build/eco_change_setup.rpt
-report_checks -path_delay min -corner fast -through $change_pins -group_path_count 5 \
-    -format full_clock_expanded > $build/eco_change_hold.rpt
 foreach {corner kind check} {slow max setup fast min hold} {
+    report_checks -path_delay $kind -corner $corner -through $change_pins -group_path_count 5 \
+        -format full_clock_expanded > $build/eco_change_$check.rpt
+    set paths [find_timing_paths -through $change_pins -path_delay $kind -corner $corner -group_path_count 1]
+    if {[llength $flop_pins]} {
+        report_checks -path_delay $kind -corner $corner -to $flop_pins -group_path_count 5 \
+            -format full_clock_expanded >> $build/eco_change_$check.rpt
+        lappend paths {*}[find_timing_paths -to $flop_pins -path_delay $kind -corner $corner -group_path_count 1]
+    }
     set path ""
-    foreach candidate [find_timing_paths -through $change_pins -path_delay $kind -corner $corner -group_path_count 1] {
+    foreach candidate $paths {
         if {$path eq "" || [$candidate slack] < [$path slack]} { set path $candidate }
     }
-    puts [format "ECO: worst %s slack through the change at the %s corner %.3f ns, from %s to %s" $check $corner \
-        [expr {[$path slack] * 1e9}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    puts [format "ECO: worst %s slack through and into the change at the %s corner %.3f ns, from %s to %s" $check \
+        $corner [expr {[$path slack] * 1e9}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }

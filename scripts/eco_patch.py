@@ -21,6 +21,12 @@ def fail(message, details=()):
     sys.exit(1)
 
 
+class CombinationalLoop(Exception):
+    def __init__(self, cells):
+        super().__init__("combinational loop")
+        self.cells = cells
+
+
 # Liberty
 
 LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
@@ -512,9 +518,19 @@ class Graph:
                 if pending[follower] == 0:
                     ready.append(follower)
         if len(order) != len(pending):
-            stuck = sorted(name for name, count in pending.items() if count > 0)[:10]
-            fail("combinational loop among the cells", stuck)
+            raise CombinationalLoop(self.find_loop({name for name, count in pending.items() if count > 0}))
         self.order = order
+
+    def find_loop(self, stuck):
+        """Walk back from a stuck cell through stuck drivers until a cell repeats."""
+        current = min(stuck)
+        path = []
+        while current not in path:
+            path.append(current)
+            inst = self.netlist.instances[current]
+            drivers = [self.driver.get(inst.pins.get(pin)) for pin in self.cell(current).inputs()]
+            current = min(source[0] for source in drivers if source and source[0] in stuck)
+        return list(reversed(path[path.index(current):]))
 
     def is_combinational(self, name):
         cell = self.cell(name)
@@ -550,7 +566,7 @@ class Patterns:
         return value & self.mask
 
 
-def evaluate(graph, patterns, zero_registers=(), values=None):
+def evaluate(graph, patterns, zero_registers=(), values=None, register_values=None):
     """Simulate one netlist combinationally; return the value of every net."""
     netlist = graph.netlist
     mask = patterns.mask
@@ -562,7 +578,10 @@ def evaluate(graph, patterns, zero_registers=(), values=None):
     for name, inst in netlist.instances.items():
         cell = graph.cell(name)
         if cell.sequential:
-            state = 0 if name in zero_registers else patterns.word(f"register/{name}")
+            if register_values and name in register_values:
+                state = register_values[name]
+            else:
+                state = 0 if name in zero_registers else patterns.word(f"register/{name}")
             for pin, inverted in cell.state_outputs.items():
                 if pin in inst.pins:
                     values[inst.pins[pin]] = (mask & ~state) if inverted else state
@@ -706,12 +725,23 @@ class Patch:
         self.counter = {}
         self.port_buffers = {}
 
+        # Note every name the base already uses
+        # A base that an earlier late change patched holds cells and nets of
+        # the same prefix, so a new name is checked against all of them.
+        self.base_nets = set(self.base.inputs) | set(self.base.outputs)
+        for inst in self.base.instances.values():
+            self.base_nets.update(inst.pins.values())
+        self.taken = set(self.base.instances) | set(self.locations) | self.base_nets
+
     def registers(self, netlist):
         return {name for name, inst in netlist.instances.items() if self.library[inst.master].next_state is not None}
 
     def fresh_name(self, kind):
-        self.counter[kind] = self.counter.get(kind, 0) + 1
-        return f"{self.args.prefix}_{kind}_{self.counter[kind]}"
+        while True:
+            self.counter[kind] = self.counter.get(kind, 0) + 1
+            name = f"{self.args.prefix}_{kind}_{self.counter[kind]}"
+            if name not in self.taken and name not in self.patched.instances:
+                return name
 
     def run(self):
         new_graph = Graph(self.new, self.library, self.held)
@@ -742,6 +772,20 @@ class Patch:
         self.base_graph = base_graph
         self.base_by_value = {value: nets[0] for value, nets in self.representatives(base_graph, base_values).items()}
 
+        # Let new registers stand for the base nets they delay
+        # A register added into a path (one more synchronizer stage, say) reads
+        # as a changed source at 0. Given the value of its data net instead, the
+        # logic behind it matches the base, and the base net it delays names
+        # the loads to move onto its output.
+        delayed = {}
+        if differ:
+            delayed, apart, values = self.find_delays(new_graph, added, base_points, len(differ))
+            for name, base_net in delayed.items():
+                say(f"new register {name} delays base net {base_net}")
+            if delayed:
+                self.new_zero = values
+                say(f"with {len(delayed)} new registers as delays the netlists differ at {apart} observed points")
+
         # Start the patched base with the new flops, their data still open
         self.patched = self.base.copy()
         self.chains = self.trace_chains(base_graph)
@@ -749,6 +793,10 @@ class Patch:
         for name in added:
             self.add_flop(name)
         self.refresh()
+
+        # Move the loads of each delayed base net onto its new register
+        for name, base_net in delayed.items():
+            self.retarget(name, base_net)
 
         # Walk the changed nets in order and replace each counterpart that still differs
         changed = [net for net in self.net_order(new_graph) if not self.available(net)]
@@ -775,6 +823,91 @@ class Patch:
         self.refresh()
         self.verify()
         self.write()
+
+    # Delays
+
+    def data_net(self, name):
+        inst = self.new.instances[name]
+        function = self.library[inst.master].next_state.strip()
+        return inst.pins.get(function)
+
+    def delay_values(self, graph, added, delayed):
+        """Simulate with each delayed register holding its data net's value, the rest at 0."""
+        states = {name: 0 for name in delayed}
+        for _ in range(len(states) + 1):
+            values = evaluate(graph, self.patterns, zero_registers=set(added) - set(states), register_values=states)
+            following = {name: values.get(self.data_net(name), 0) for name in delayed}
+            if following == states:
+                break
+            states = following
+        return values
+
+    def find_delays(self, graph, added, base_points, apart):
+        """Take each new register as a delay where that brings the netlists closer."""
+        delayed = {}
+        values = None
+        for name in added:
+            net = self.data_net(name)
+            if net is None:
+                continue
+            trial_values = self.delay_values(graph, added, [*delayed, name])
+            base_net = self.base_by_value.get(trial_values.get(net))
+            if base_net is None:
+                continue
+            trial = {**delayed, name: base_net}
+            points = observe(graph, trial_values, self.mask, self.args.ignore_port)
+            count = sum(1 for point in base_points if point in points and base_points[point] != points[point])
+            if count < apart:
+                delayed, apart, values = trial, count, trial_values
+        return delayed, apart, values
+
+    def retarget(self, name, base_net):
+        """Move the loads of a base net onto the new register that delays it, where that helps."""
+        inst = self.patched.instances[name]
+        outputs = [inst.pins[pin] for pin, inverted in self.library[inst.master].state_outputs.items()
+                   if not inverted and pin in inst.pins]
+        if not outputs:
+            say(f"{name} has no true output to take the loads of base net {base_net}")
+            return
+        output = outputs[0]
+        loads = []
+        for inst_name, pin in self.patched_graph.loads.get(base_net, []):
+            if inst_name in self.added_cells or pin in ("SCD", "SCE"):
+                continue
+            if pin in self.patched_graph.clock_pins(inst_name):
+                continue
+            loads.append((inst_name, pin))
+        before = self.mismatches()
+        saved = self.save()
+        for inst_name, pin in loads:
+            self.connect(inst_name, pin, output)
+        self.refresh()
+        after = self.mismatches()
+        if loads and len(after) < len(before) and not after - before:
+            moved = loads
+        else:
+            # Move one load at a time and keep each move that lessens the points apart
+            self.restore(saved)
+            self.refresh()
+            moved = []
+            for inst_name, pin in loads:
+                trial = self.save()
+                self.connect(inst_name, pin, output)
+                self.refresh()
+                now = self.mismatches()
+                if now - before or len(now) >= len(before):
+                    self.restore(trial)
+                    self.refresh()
+                else:
+                    before = now
+                    moved.append((inst_name, pin))
+            after = before
+        if not moved:
+            say(f"no load of base net {base_net} reads {name} in its place")
+            return
+        self.patch_points.append((base_net, output, len(moved), len(loads)))
+        say(f"patch point: {len(moved)} of {len(loads)} loads of base net {base_net} move to new register output "
+            f"{output}, observed points apart now {len(after)}")
 
     # Values and lookups
 
@@ -818,6 +951,15 @@ class Patch:
         self.patched_all_by_value = self.representatives(self.patched_graph, self.patched_values)
         self.patched_by_value = {value: nets[0] for value, nets in self.patched_all_by_value.items()}
         self.load_count = {net: len(loads) for net, loads in self.patched_graph.loads.items()}
+
+    def refreshed(self):
+        """Refresh, or tell that the last edit closed a combinational loop."""
+        try:
+            self.refresh()
+        except CombinationalLoop as loop:
+            say(f"an edit would close a combinational loop through {', '.join(loop.cells)}; it is undone")
+            return False
+        return True
 
     def available(self, net):
         """Return the patched net that equals a net of the new netlist, if there is one."""
@@ -947,9 +1089,8 @@ class Patch:
         replacement = self.build(net)
         for inst_name, pin in loads:
             self.connect(inst_name, pin, replacement)
-        self.refresh()
-        after = self.mismatches()
-        if not after - before:
+        after = self.mismatches() if self.refreshed() else None
+        if after is not None and not after - before:
             self.patch_points.append((counterpart, net, len(loads), len(loads)))
             say(f"patch point: {len(loads)} loads of base net {counterpart} move to a copy of new net {net}, "
                 f"observed points apart {len(before)} -> {len(after)}")
@@ -962,9 +1103,8 @@ class Patch:
         for inst_name, pin in loads:
             trial = self.save()
             self.connect(inst_name, pin, self.build(net))
-            self.refresh()
-            now = self.mismatches()
-            if now - before or len(now) >= len(before):
+            now = self.mismatches() if self.refreshed() else None
+            if now is None or now - before or len(now) >= len(before):
                 self.restore(trial)
                 self.refresh()
             else:
@@ -1007,6 +1147,8 @@ class Patch:
         pins = {}
         for pin, net in inst.pins.items():
             if pin in cell.state_outputs:
+                if net in self.taken:
+                    net = self.fresh_name("net")
                 pins[pin] = net
                 self.added_nets.append(net)
         scan_cell = self.library[master]
@@ -1248,6 +1390,10 @@ class Patch:
             fail(f"{moved} pins moved, over the limit of {self.args.max_moved}")
 
     def write(self):
+        clashes = [name for name in self.added_cells if name in self.taken]
+        clashes += [net for net in self.added_nets if net in self.taken]
+        if clashes:
+            fail("the patch reuses names of the base", clashes[:20])
         used_nets = set()
         for name in self.added_cells:
             used_nets.update(self.patched.instances[name].pins.values())
@@ -1340,7 +1486,12 @@ def main():
     parser.add_argument("--max-moved", type=int, default=400)
     parser.add_argument("--prefix", default="eco")
     args = parser.parse_args()
-    Patch(args).run()
+    patch = Patch(args)
+    try:
+        patch.run()
+    except CombinationalLoop as loop:
+        fail("combinational loop among the cells",
+             [f"{name} ({'added' if name in patch.added_cells else 'base'})" for name in loop.cells])
 
 
 if __name__ == "__main__":

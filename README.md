@@ -92,6 +92,8 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make own-cases`, `make views-cases`, `make views-compare-cases` | the own checks, the view read-back and the view comparison, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
 | `make mutant-proofs` | each surviving mutant checked against its unit as designed, on both revisions, with a control for each harness (`formal/mutants/README.rst`) |
+| `make cdc-test REV_RTL=dir` | the register crossing test on the register units in `dir` (default `rtl`), in 16 seeds, with a synchronizer model whose first stage may resolve one edge late (`CDC_SYNC=plain` takes the RTL synchronizer instead) |
+| `make cdc-test-expect` | the register crossing test on the second revision, which must fail it, and on the third, which must pass it within its own bounds |
 | `make power-sources` | the chip's supply feed points of the final layout, written into the sign-off configuration |
 | `make picture` | a small picture of a layout |
 | `make eco-source` | the second revision's sources: the patches in `eco/` applied to a copy in `build/eco/src` |
