@@ -14,7 +14,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "formal" / "mutants"
-SOURCES = {"base": ROOT / "rtl", "eco": ROOT / "build" / "eco" / "src" / "rtl"}
+SOURCES = {"base": ROOT / "rtl", "eco": ROOT / "build" / "eco" / "src" / "rtl",
+           "eco2": ROOT / "build" / "eco2" / "src" / "rtl"}
 CELL_MODEL = HERE / "icg_model.v"
 EQUIVALENCE_SCRIPT = ROOT / "tools" / "mutant_equivalence.tcl"
 
@@ -136,6 +137,10 @@ CHECKS = [
           [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
                 "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
            Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),
+    Check("m15_cfg_ack_sync_eco2", "survivor", "eco2", CROSSING_FILES,
+          [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
+                "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
+           Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),
     Check("m98_xfer_valid_eco", "survivor", "eco", FIFO_FILES + ["hdma_scheduler.sv", "hdma_prefetch.sv"], XFER_VALID),
     Check("m17_level", "survivor", "eco", COMPRESSOR_FILES,
           [Edit("hdma_compressor.sv", "    end else if (land_valid) begin\n      level <= level_next;\n    end\n",
@@ -154,6 +159,8 @@ CHECKS = [
           [Edit("hdma_intake.sv", "    end else if (transport_valid) begin\n      a1_bank <= count_bank;",
                 "    end else if (1'b0) begin\n      a1_bank <= count_bank;")]),
     Check("c05_mode_write", "control", "base", CROSSING_FILES,
+          [Edit("hdma_apb_regs.sv", "mode <= apb_wdata[1:0];", "mode <= {apb_wdata[1], 1'b1};")]),
+    Check("c05_mode_write_eco2", "control", "eco2", CROSSING_FILES,
           [Edit("hdma_apb_regs.sv", "mode <= apb_wdata[1:0];", "mode <= {apb_wdata[1], 1'b1};")]),
     Check("c01_reading", "control", "eco", COMPRESSOR_FILES,
           [Edit("hdma_compressor.sv", "assign read_enable = reading & (", "assign read_enable = 1'b1 & (")]),
