@@ -6,13 +6,13 @@ that you can verify the block from it. Cycle terms and the timing rules of the
 data path are those of the specification, whose reference model follows both
 documents exactly.
 
-The block ships in two revisions. The second revision adds one field to MODE,
-START_CREDITS, which holds back the start of a zone packet until the block
-holds enough link credits. Everything below holds for both revisions, except
-where a passage is marked as the second revision's. With START_CREDITS at 0,
+The block ships in three revisions. The second revision adds one field to
+MODE, START_CREDITS, which holds back the start of a zone packet until the
+block holds enough link credits. Everything below holds for every revision,
+except where a passage is marked as a later revision's. With START_CREDITS at 0,
 its reset value, the second revision behaves exactly as the base revision.
 
-A third revision keeps the second revision's registers and link behavior and
+The third revision keeps the second revision's registers and link behavior and
 orders the register crossings against the APB reset, so that an APB reset
 never makes the core load the configuration again. In exchange a STATUS or
 counter read takes one ``pclk`` cycle longer at some phases of the clocks, and

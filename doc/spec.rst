@@ -14,18 +14,18 @@ Ports and registers are given in the interface specification. This document
 gives the function, the timing at the ports, the structure and the physical
 plan.
 
-The block ships in two revisions. The second revision adds a start threshold,
+The block ships in three revisions. The second revision adds a start threshold,
 the MODE field START_CREDITS, which the scheduler must reach in credits held
 before it starts a zone packet. With START_CREDITS at 0 the second revision
 behaves exactly as the base revision.
 
-A third revision is the second with the register crossings ordered against the
+The third revision is the second with the register crossings ordered against the
 APB reset. Its two request synchronizers in the core have three flops, so a
 request that an APB reset causes can never reach the core ahead of that reset.
 This makes the configuration transfer and the snapshot handshake one ``clk``
 cycle longer, and a write that waits for a transfer up to one ``pclk`` cycle
-and one ``clk`` cycle longer. Everything said of the second revision holds for the third
-unless a passage says otherwise.
+and one ``clk`` cycle longer. Everything said of the second revision holds for
+the third unless a passage says otherwise.
 
 The text describes all three revisions, and the passages that belong to a
 later revision alone are marked as such.
