@@ -25,10 +25,11 @@ def need_files(check, paths):
             fail(check, f"cannot read {path}")
 
 
-def simulate(check, name, sources, top, plusargs, work, timeout, errors_fail=True):
+def simulate(check, name, sources, top, plusargs, work, timeout, errors_fail=True, includes=("tb",)):
     need_files(check, sources)
     command = ["poppy", "sim", "-DFUNCTIONAL", "-nospecify", "--timescale", "1ns/1ps",
-               "--threads", "4", "--build-threads", "4", "-I", "tb", "--top", top, *sources, *plusargs]
+               "--threads", "4", "--build-threads", "4", *[item for folder in includes for item in ("-I", folder)],
+               "--top", top, *sources, *plusargs]
     log = os.path.join(work, f"{name}.log")
     with open(log + ".cmd", "w") as handle:
         handle.write(f"cd {os.getcwd()} && {' '.join(command)}\n")
@@ -256,12 +257,21 @@ def activity(arguments):
     os.makedirs(arguments.work, exist_ok=True)
     need_files(check, [arguments.netlist])
     cells = netlist_cells(check, arguments.work)
-    sources = [cells, *SRAM_MODELS, arguments.netlist, "tb/hdma_tb_pkg.sv", "model/hdma_model.sv",
-               "tb/hdma_tb.sv", "scripts/activity_window.sv"]
+    need_files(check, [arguments.design])
+    with open(arguments.design) as handle:
+        bench = json.load(handle)["bench"]
+    includes = bench["inc"]
+    bench = bench["files"]
+    need_files(check, bench)
+    for folder in includes:
+        if not os.path.isdir(folder):
+            fail(check, f"include folder {folder} of {arguments.design} is missing")
+    print(f"Activity: bench and model of {arguments.design}: {', '.join(bench)}, includes from {', '.join(includes)}")
+    sources = [cells, *SRAM_MODELS, arguments.netlist, *bench, "scripts/activity_window.sv"]
 
     # Run the whole workload once for its windows
     status, output = simulate(check, "workload", sources, "activity_window", ["+test=workload"], arguments.work,
-                      arguments.timeout)
+                              arguments.timeout, includes=includes)
     if not re.search(r"^BENCH PASS$", output, re.M) or re.search(r"BENCH FAIL", output):
         fail(check, "the workload does not pass on the netlist")
     windows = {}
@@ -283,7 +293,7 @@ def activity(arguments):
             os.remove(vcd)
         status, output = simulate(check, f"workload_{window}", sources, "activity_window",
                           ["+test=workload", f"+window_from_ns={start}", f"+window_to_ns={end}",
-                           f"+window_vcd={vcd}"], arguments.work, arguments.timeout)
+                           f"+window_vcd={vcd}"], arguments.work, arguments.timeout, includes=includes)
         if not re.search(r"^WINDOW end", output, re.M) or not os.path.isfile(vcd):
             fail(check, f"the {window} window was not dumped")
 
@@ -309,7 +319,7 @@ for name in ("scan", "xcheck", "activity"):
     command.add_argument("--timeout", type=int, default=900)
     if name == "scan":
         command.add_argument("--chains", required=True)
-    if name == "xcheck":
+    if name in ("xcheck", "activity"):
         command.add_argument("--design", required=True)
 arguments = parser.parse_args()
 {"scan": scan, "xcheck": xcheck, "activity": activity}[arguments.command](arguments)
