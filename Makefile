@@ -38,7 +38,8 @@ model-check:
 	model/run_drain_check.sh
 
 # Every check that a landing must pass
-LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-function eco-model-check eco-equivalence
+LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-function eco-model-check eco-equivalence \
+    eco2-function eco2-model-check eco2-equivalence cdc-test-expect
 
 test:
 	@scripts/run_checks.sh $(LANDING_CHECKS)
@@ -187,14 +188,14 @@ eco2-equivalence: eco2-source eco-gds
 
 # Hand-off views of the third revision, read back
 eco2-views: eco2-gds
-	@$(ECO2_MAKE) views views-cases views-compare VIEW_STAGE=eco VIEW_GDS=$(ECO2_LAYOUT)/eco.gds
+	@$(ECO2_MAKE) views views-cases views-compare views-compare-cases VIEW_STAGE=eco VIEW_GDS=$(ECO2_LAYOUT)/eco.gds
 
 eco2-views-copy: eco2-gds
 	@$(ECO2_MAKE) views-copy VIEW_STAGE=eco VIEW_GDS=$(ECO2_LAYOUT)/eco.gds VIEWS_COMMITTED=views/eco2
 
 # Own checks of the third revision's layout
 ECO2_OWN = DESIGN_DEF=$(ECO2_LAYOUT)/eco.def DESIGN_NETLIST=$(ECO2_LAYOUT)/eco.v GDS=$(ECO2_LAYOUT)/eco.gds \
-    IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco2/report.json DESIGN_JSON=$(ECO2_SOURCE)/design.json
+    IR_REPORT=$(SIGNOFF_BUILD)/hdma_eco2/report.json DESIGN_JSON=$(ECO2_SOURCE)/design.json OWN_BUILD=build/eco2/own
 eco2-checks: eco2-gds
 	@$(ECO2_MAKE) own-checks $(ECO2_OWN)
 
@@ -207,8 +208,8 @@ eco2-signoff: eco2-gds
 	$(ECO2_MAKE) own-checks $(ECO2_OWN) || status=1; \
 	exit $$status
 
-# Whole sign-off of both revisions: the base's views, its sign-off run, own
-# checks and their bad cases, then the same for the late change
+# Whole sign-off of every revision: the base's views, its sign-off run, own
+# checks and their bad cases, then the same for the second and third revisions
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory views views-cases views-compare views-compare-cases || status=1; \
@@ -217,4 +218,5 @@ signoff: gds
 	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status

@@ -54,7 +54,7 @@ own-utilization:
 # Dump the workload's load and idle windows from the netlist
 # These targets name no design file as a prerequisite, so that they never start the flow.
 own-activity:
-	@$(OWN_PYTHON) tools/netlist_sim.py activity --netlist $(DESIGN_NETLIST) --work $(OWN_WORK)/power
+	@$(OWN_PYTHON) tools/netlist_sim.py activity --design $(DESIGN_JSON) --netlist $(DESIGN_NETLIST) --work $(OWN_WORK)/power
 
 # Compare idle with load power
 own-power: own-activity
