@@ -104,11 +104,15 @@ leaves the other domain working, as the interface document describes.
 Revisions
 ---------
 
-The block ships in two revisions with the same outline, pins, grid, SRAM
+The block ships in three revisions with the same outline, pins, grid, SRAM
 placement and clock tree. The second adds the START_CREDITS field of MODE
 (interface document, Start threshold) and is made from the base's routed
-layout by a scripted change of 76 cells. Until the packetizer's owner chooses,
-you can place either one, and software tells them apart by reading MODE back.
+layout by a scripted change of 76 cells. The third orders the register
+requests behind the APB reset (specification, Resets against the handshakes)
+and is made from the second's routed layout by a scripted change of 2 flops.
+Until the packetizer's owner chooses, you can place any of them. Software
+tells the base from the others by reading MODE back, and the third from the
+second only by its read latency (interface document).
 
 .. list-table:: Figures of each revision at the slow corner (idle power at typical)
    :header-rows: 1
@@ -116,33 +120,40 @@ you can place either one, and software tells them apart by reading MODE back.
    * - Figure
      - Base (run r05)
      - Second revision (run r06)
+     - Third revision (run r09)
    * - Idle standard-cell power, share of the workload's
      - 13.2% (1.664 of 12.581 mW)
      - 13.5% (1.698 of 12.614 mW)
+     - 13.5% (1.710 of 12.625 mW)
    * - Packer pointer loop slack
+     - +3.09 ns
      - +3.09 ns
      - +3.09 ns
    * - Credit and grant loop slack
      - +4.43 ns
      - +3.75 ns, with the threshold compare
+     - +3.75 ns
    * - Same-word forward loop slack
+     - +2.15 ns
      - +2.15 ns
      - +2.15 ns
    * - Worst setup and hold slack, sign-off
      - +0.671, +0.088 ns
      - +0.671, +0.087 ns
+     - +0.671, +0.087 ns
 
 The loop slacks come from the own loop check on each final layout, on wires
 estimated from placement, and the idle power from the own power check on
-extracted wires.
+extracted wires, with each revision's own bench.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/flow/views``
-and reads each of them back, and ``make eco-views`` does the same for the
-second revision into ``build/eco/flow/views``. The abstract and the timing
-models of both are committed in ``views/``, and each sign-off run holds them to
+and reads each of them back, and ``make eco-views`` and ``make eco2-views`` do
+the same for the second and third revisions into ``build/eco/flow/views`` and
+``build/eco2/flow/views``. The abstract and the timing models of each are
+committed in ``views/``, and each sign-off run holds them to
 the rebuilt ones. Make remakes only the views whose layout or
 script has changed, and runs the layout flow first if the final layout is older
 than its sources.
@@ -202,6 +213,16 @@ models.
      - ``hdma_typ``
      - ``hdma_fast``
    * - second (``views/eco``)
+     - scan shift
+     - ``hdma_shift_slow``
+     - ``hdma_shift_typ``
+     - ``hdma_shift_fast``
+   * - third (``views/eco2``)
+     - functional
+     - ``hdma_slow``
+     - ``hdma_typ``
+     - ``hdma_fast``
+   * - third (``views/eco2``)
      - scan shift
      - ``hdma_shift_slow``
      - ``hdma_shift_typ``
@@ -315,9 +336,10 @@ slack of every port and prints the clock-to-output delay of every output on
 both sides, so that a clock-to-output arc that lacks or doubles the derate
 shows on each output.
 
-On both revisions all 180 ports were compared in each mode at each corner.
+On every revision all 180 ports were compared in each mode at each corner.
 The largest differences, model minus flat, were as follows (``make
-views-compare`` on the base layout and on the second revision's layout).
+views-compare`` on the base layout and on the second and third revisions'
+layouts).
 
 .. list-table:: Largest differences of the models from flat timing, in ps
    :header-rows: 1
@@ -400,10 +422,46 @@ views-compare`` on the base layout and on the second revision's layout).
      - -1
      - -1
      - -15
+   * - third
+     - functional
+     - slow
+     - -3
+     - -1
+     - -36
+   * - third
+     - functional
+     - typ
+     - -2
+     - -1
+     - -21
+   * - third
+     - functional
+     - fast
+     - -1
+     - -1
+     - -15
+   * - third
+     - scan shift
+     - slow
+     - -3
+     - -1
+     - -36
+   * - third
+     - scan shift
+     - typ
+     - -2
+     - -1
+     - -21
+   * - third
+     - scan shift
+     - fast
+     - -1
+     - -1
+     - -15
 
 The outputs and input setup agree within 3 ps in every case. Input hold is
 pessimistic in the models by up to 36 ps, the largest being ``apb_write`` at
-the slow corner in both modes and revisions (up to 9 ps on
+the slow corner in both modes and every revision (up to 9 ps on
 ``apb_wdata[4:0]``, 2 ps or less elsewhere). The cause of the 36 ps was not found. ``make views-compare-cases``
 shows the comparison catching three spoiled models and two wrappers without
 the derate correction (``tests/cases/compare_views_*.sed``).
