@@ -106,6 +106,18 @@ corner with 50 ps uncertainty.
      - 23 and 22 of 30 mutants caught; 9 survivors proved
      - not placed
      - `r07_mutant_proofs.rst <r07_mutant_proofs.rst>`_
+   * - r08
+     - 44e4822
+     - release runs of both revisions, clean-checkout ``make signoff``
+     - +0.58 (sign-off's RC)
+     - +0.671
+     - 0.00
+     - +0.09 / +0.088 and +0.087
+     - as r05 and r06
+     - 0 DRC markers at sign-off
+     - as r05 and r06, byte for byte
+     - 53.96% and 53.99%
+     - `r08_release_1_0.rst <r08_release_1_0.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was

@@ -10,41 +10,46 @@ APB port gives the mode, the frame counters and the status. The core runs at
 
 <img src="runs/r05_routed.png" width="480" alt="Routed hdma: eight SRAMs in four lane bands on the west side, logic to the east, link port registers on the east edge">
 
-The block ships in two revisions. The base revision is routed to GDS at the
+The block ships in three revisions. The base revision is routed to GDS at the
 outline that the specification gives, with its RTL frozen. The second revision
 adds the START_CREDITS threshold of the late change (interface document,
 Start threshold) as a scripted ECO on the base's routed layout: 76 cells
 added, 12 removed and none moved, with SRAMs, pins, outline and clock tree as
-they were. Neither revision is signed off: both pass every sign-off check but
-the mutant score, which stays open in `signoff/pending`. The figures come from
-runs r05 (base) and r06 (second revision) in `runs/`, whose layouts later
+they were. The third revision orders the register requests behind the APB
+reset (specification, Resets against the handshakes) as a scripted ECO on the
+second revision's routed layout: 2 flops added, none removed or moved. No
+revision is signed off: each passes every sign-off check but the mutant score,
+which stays open in `signoff/pending`. The figures come from runs r05 (base),
+r06 (second revision) and r09 (third revision) in `runs/`, whose layouts later
 builds repeated byte for byte, except where another run is named.
 
-| Target | Specification | Base (r05) | Second revision (r06) | Source |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.671 ns worst slack (flow +0.58) | +0.671 ns | sign-off |
-| Hold, fast corner, 50 ps uncertainty | met | +0.088 ns | +0.087 ns | sign-off |
-| Event throughput | 4 events per cycle | 4.000 | 4.000 | testbench run `workload` |
-| Drain of a RAW frame set | at most 2,200 cycles | 2,123 | 2,123 at threshold 0, 2,153 at 7 | testbench runs `workload`, `credits` |
-| Size | about 31,000 cells | 30,031 synthesized cells | 30,075 synthesized cells | sign-off |
-| Late change | at most 150 cells added, 400 moved | | 76 added, 0 moved, 12 removed | sign-off, frozen |
-| Outline | 1.5:1 at 54% | die 2,506.08 x 1,670.76 um (4,187,058 um2), 53.96% of the core | same die, 53.99% | sign-off, own check |
-| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.467 ns, 2.215 ns | 0.467 ns, 2.215 ns | own check |
-| One-cycle loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | own check |
-| Idle power | at most 15% of load | 13.2% (1.664 of 12.581 mW) | 13.5% (1.698 of 12.614 mW) | own check |
-| Gated flops | at least 90% | 99.2% | 99.1% | own check |
-| Static IR drop | 3% per rail | 0.052% VDD, 0.060% VSS, at the chip's TopMetal2 crossings | 0.052% VDD, 0.060% VSS | sign-off |
-| The block's share of the IR drop | 1% per rail (integration notes) | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | own check `ir-share` |
-| Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | own check |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | sign-off |
-| Mutants caught | 26 of 30 | 23 of 30, every survivor proved unobservable (r07) | 22 of 30, every survivor proved unobservable (r07) | sign-off, `make mutant-proofs` |
+| Target | Specification | Base (r05) | Second revision (r06) | Third revision (r09) | Source |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns | +0.671 ns worst slack (flow +0.58) | +0.671 ns | +0.671 ns | sign-off |
+| Hold, fast corner, 50 ps uncertainty | met | +0.088 ns | +0.087 ns | +0.087 ns | sign-off |
+| Event throughput | 4 events per cycle | 4.000 | 4.000 | 4.000 | testbench run `workload` |
+| Drain of a RAW frame set | at most 2,200 cycles | 2,123 | 2,123 at threshold 0, 2,153 at 7 | 2,123 at threshold 0, 2,153 at 7 | testbench runs `workload`, `credits` |
+| Size | about 31,000 cells | 30,031 synthesized cells | 30,075 synthesized cells | 30,033 synthesized cells | sign-off |
+| Late change | at most 150 cells added, 400 moved | | 76 added, 0 moved, 12 removed | | sign-off, frozen |
+| Third revision's change | at most 30 cells added, 50 moved | | | 2 added, 0 moved, 0 removed | sign-off, frozen |
+| Outline | 1.5:1 at 54% | die 2,506.08 x 1,670.76 um (4,187,058 um2), 53.96% of the core | same die, 53.99% | same die, 53.99% | sign-off, own check |
+| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.467 ns, 2.215 ns | 0.467 ns, 2.215 ns | 0.467 ns, 2.215 ns | own check |
+| One-cycle loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | +3.09, +3.75, +2.15 ns | own check |
+| Idle power | at most 15% of load | 13.2% (1.664 of 12.581 mW) | 13.5% (1.698 of 12.614 mW) | 13.5% (1.710 of 12.625 mW) | own check |
+| Gated flops | at least 90% | 99.2% | 99.1% | 99.1% | own check |
+| Static IR drop | 3% per rail | 0.052% VDD, 0.060% VSS, at the chip's TopMetal2 crossings | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | sign-off |
+| The block's share of the IR drop | 1% per rail (integration notes) | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | own check `ir-share` |
+| Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | 1,363 to 1,374 flops | own check |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | R09_DRC | sign-off |
+| Mutants caught | 26 of 30 | 23 of 30, every survivor proved unobservable (r07) | 22 of 30, every survivor proved unobservable (r07) | 23 of 30, every survivor proved unobservable | sign-off, `make mutant-proofs` |
+| Register requests behind the APB reset, first synchronizer stages late at random | third revision only | fails (design review E3) | fails in every seed (E3) | passes in 16 seeds | `make cdc-test`, `make cdc-test-expect` |
 
 What stays open, in `signoff/pending`: the mutant score, 23 of 30 on the base
-and 22 of 30 on the second revision against a bar of 26. A property check of
-each survivor's unit against the unit as designed proved, under the
-specification's assumptions alone, that none of them can change an output
-(run r07), so no test can catch them. The sign-off check's own proofs stop at
-20 s of CPU even at a longer patience and decide none of them.
+and the third revision and 22 of 30 on the second, against a bar of 26. A
+property check of each survivor's unit against the unit as designed proved,
+under the specification's assumptions alone, that none of them can change an
+output (run r07), so no test can catch them. The sign-off check's own proofs
+stop at 20 s of CPU even at a longer patience and decide none of them.
 
 ## RTL freeze
 
@@ -56,7 +61,8 @@ needs a reason from a sign-off report, a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 holds both revisions, each built from this repository alone:
+Release 1.0 is commit 44e4822. It holds the base and second revisions, each
+built from this repository alone:
 
 - the base revision: RTL in `rtl/`, constraints in `constraints/`, the layout
   flow in `flow/`, sign-off configuration `signoff/hdma.toml`;
@@ -69,8 +75,30 @@ Release 1.0 holds both revisions, each built from this repository alone:
   derates the clock-to-output arcs of the models as the integration notes
   say.
 
-Release 1.0 is not signed off. `signoff run --release` gives SIGNOFF FAIL on
-each revision, with every check passing but the mutant score (run r08).
+Release 1.0 is not signed off (run r08). `signoff run --release` ended with
+SIGNOFF FAIL hdma, 30 passed, failed: mutants (23 of 30), and SIGNOFF FAIL
+hdma_eco, 31 passed, failed: mutants (22 of 30). `make signoff` on a clean
+checkout of 44e4822 with an empty build folder (94 minutes) ended with
+SIGNOFF OPEN on both revisions (29 and 30 passed, open: mutants, with the
+lock not applicable outside the project's own folder), all 9 own checks
+passing on each, every bad case caught, and both layouts byte for byte as
+before.
+The open row of each revision is its mutant score, whose best figure is the
+one above and which its proved survivors limit.
+
+## Release 1.1
+
+Release 1.1 adds the third revision. Its RTL and model change is
+`eco2/ordered_requests.patch` and its bench change
+`eco2/ordered_requests_bench.patch`, applied to a copy of the second
+revision's sources (`make eco2-source`); its layout is the same ECO stage on
+the second revision's final database (`make eco2-gds`), and its sign-off
+configuration is `signoff/hdma_eco2.toml`, with its views in `views/eco2`. The
+base and second revisions build as in release 1.0, their layouts byte for
+byte. You rebuild each revision with `make gds`, `make eco-gds` and
+`make eco2-gds`, and sign off all three with `make signoff`.
+
+RESULT_R09
 
 ## Using it
 
@@ -81,12 +109,12 @@ Make `build/` a link to a folder with room for the layout databases.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that every landing passes: sign-off's lock, design, bench, coverage and mutant checks of both revisions, both models' drain checks, synthesis through detailed placement, the floorplan check, the loops, equivalence of the placed base and of the second revision's layout, and the early sign-off run |
+| `make test` | the checks that every landing passes: sign-off's lock, design, bench, coverage and mutant checks of each revision, the models' drain checks, synthesis through detailed placement, the floorplan check, the loops, equivalence of the placed base and of each ECO layout, the register crossing test and the early sign-off run |
 | `make place` | synthesis and layout through detailed placement, in `build/flow/layout` |
 | `make synth-units` | cells by unit at 8, 16 and 32 bins per block |
 | `make model-check` | the reference model's drain bound at 8, 16 and 32 bins |
 | `make gds` | the flow on to the routed and filled layout and its GDS |
-| `make signoff` | both revisions: for each, the views and their comparison, the whole sign-off run and the own checks (with their bad cases for the base) |
+| `make signoff` | every revision: for each, the views and their comparison, the whole sign-off run and the own checks (with their bad cases for the base and the second revision) |
 | `make views` | the hand-off views: GDS, LEF, a Liberty model of each mode and SPEF for each corner, both netlists and the SDC of each mode, read back |
 | `make views-compare` | each mode's timing model at each corner against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
 | `make own-cases`, `make views-cases`, `make views-compare-cases` | the own checks, the view read-back and the view comparison, each seen failing on the bad inputs in `tests/cases` |
@@ -100,6 +128,9 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make eco-gds` | the late change on the base's final layout, to GDS, in `build/eco/flow/layout` |
 | `make eco-function`, `make eco-model-check`, `make eco-equivalence` | the second revision's bench, coverage and mutants, its model's drain check, and its layout proved equal to its RTL |
 | `make eco-views`, `make eco-checks`, `make eco-signoff` | the second revision's views, own checks, and whole sign-off run with both |
+| `make eco2-source`, `make eco2-gds` | the third revision's sources (the patches in `eco2/` on a copy of the second revision's) and its ECO on the second revision's final layout, in `build/eco2` |
+| `make eco2-function`, `make eco2-model-check`, `make eco2-equivalence` | the third revision's bench, coverage and mutants, its model's drain check, and its layout proved equal to its RTL |
+| `make eco2-views`, `make eco2-checks`, `make eco2-signoff` | the third revision's views, own checks, and whole sign-off run with both |
 
 ## Documents
 
