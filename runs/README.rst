@@ -124,4 +124,6 @@ corner with 50 ps uncertainty.
 last written from the final layout of r05 by
 ``signoff run signoff/hdma.toml --only size,placement,routing,slack,power,bench,exceptions,constrained --record``,
 and its rows of the second revision (``hdma_eco``) from the layout of r06 by
-the same command on ``signoff/hdma_eco.toml``, with ``frozen`` added.
+the same command on ``signoff/hdma_eco.toml``, with ``frozen`` added, and those
+of the third revision (``hdma_eco2``) from the layout of r09 by the same
+command on ``signoff/hdma_eco2.toml``.

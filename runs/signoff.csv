@@ -39,3 +39,23 @@ hdma_eco,setup_slack_ns,0.671085
 hdma_eco,synth_cells,30075
 hdma_eco,timed_endpoints,71346
 hdma_eco,wire_length_um,3.18868e+06
+hdma_eco2,bench_cycles,15414
+hdma_eco2,bench_drain_cycles,2123
+hdma_eco2,bench_events_per_cycle,4
+hdma_eco2,bench_idle_end_ns,127714
+hdma_eco2,bench_idle_start_ns,111046
+hdma_eco2,bench_load_end_ns,92494.9
+hdma_eco2,bench_load_start_ns,5688
+hdma_eco2,cell_area_um2,1.00692e+06
+hdma_eco2,core_area_um2,4.097e+06
+hdma_eco2,die_area_um2,4.18706e+06
+hdma_eco2,excepted_endpoints,96
+hdma_eco2,exceptions,8
+hdma_eco2,hold_slack_ns,0.087268
+hdma_eco2,max_delays_ns,8.333
+hdma_eco2,period_ns,8.333
+hdma_eco2,power_mw,16.746
+hdma_eco2,setup_slack_ns,0.671085
+hdma_eco2,synth_cells,30033
+hdma_eco2,timed_endpoints,71358
+hdma_eco2,wire_length_um,3.18904e+06
