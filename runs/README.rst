@@ -118,6 +118,18 @@ corner with 50 ps uncertainty.
      - as r05 and r06, byte for byte
      - 53.96% and 53.99%
      - `r08_release_1_0.rst <r08_release_1_0.rst>`_
+   * - r09
+     - 8bfc488
+     - the third revision as an ECO on r06's layout, GDS, views, a whole sign-off run and a release run
+     - +0.58 (sign-off's RC)
+     - +0.671
+     - 0.00
+     - +0.09 / +0.087
+     - incremental, no overflow reported
+     - 0 router violations, 0 DRC markers at sign-off
+     - 2 cells added, 0 removed, 0 moved
+     - 53.99%
+     - `r09_third_revision.rst <r09_third_revision.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was

@@ -20,8 +20,9 @@ reset (specification, Resets against the handshakes) as a scripted ECO on the
 second revision's routed layout: 2 flops added, none removed or moved. No
 revision is signed off: each passes every sign-off check but the mutant score,
 which stays open in `signoff/pending`. The figures come from runs r05 (base),
-r06 (second revision) and r09 (third revision) in `runs/`, whose layouts later
-builds repeated byte for byte, except where another run is named.
+r06 (second revision) and r09 (third revision, built from commit 8bfc488) in
+`runs/`, whose layouts later builds repeated byte for byte, except where
+another run is named.
 
 | Target | Specification | Base (r05) | Second revision (r06) | Third revision (r09) | Source |
 |---|---|---|---|---|---|
@@ -40,7 +41,7 @@ builds repeated byte for byte, except where another run is named.
 | Static IR drop | 3% per rail | 0.052% VDD, 0.060% VSS, at the chip's TopMetal2 crossings | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | sign-off |
 | The block's share of the IR drop | 1% per rail (integration notes) | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | own check `ir-share` |
 | Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | 1,363 to 1,374 flops | own check |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | R09_DRC | sign-off |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | sign-off |
 | Mutants caught | 26 of 30 | 23 of 30, every survivor proved unobservable (r07) | 22 of 30, every survivor proved unobservable (r07) | 23 of 30, every survivor proved unobservable | sign-off, `make mutant-proofs` |
 | Register requests behind the APB reset, first synchronizer stages late at random | third revision only | fails (design review E3) | fails in every seed (E3) | passes in 16 seeds | `make cdc-test`, `make cdc-test-expect` |
 
@@ -80,11 +81,10 @@ SIGNOFF FAIL hdma, 30 passed, failed: mutants (23 of 30), and SIGNOFF FAIL
 hdma_eco, 31 passed, failed: mutants (22 of 30). `make signoff` on a clean
 checkout of 44e4822 with an empty build folder (94 minutes) ended with
 SIGNOFF OPEN on both revisions (29 and 30 passed, open: mutants, with the
-lock not applicable outside the project's own folder), all 9 own checks
-passing on each, every bad case caught, and both layouts byte for byte as
-before.
-The open row of each revision is its mutant score, whose best figure is the
-one above and which its proved survivors limit.
+lock check not applicable in that clone), all 9 own checks passing on each,
+every bad case caught, and both layouts byte for byte as before. The open row
+of each revision is its mutant score, whose best figure is the one above and
+which its proved survivors limit.
 
 ## Release 1.1
 
@@ -98,7 +98,14 @@ base and second revisions build as in release 1.0, their layouts byte for
 byte. You rebuild each revision with `make gds`, `make eco-gds` and
 `make eco2-gds`, and sign off all three with `make signoff`.
 
-RESULT_R09
+Release 1.1 is not signed off (run r09). The third revision's whole run ended
+with SIGNOFF OPEN hdma_eco2, 31 passed, open: mutants (23 of 30, every
+survivor proved unobservable), with all 9 own checks passing, and
+`signoff run --release` with SIGNOFF FAIL hdma_eco2, 31 passed, failed:
+mutants. The register crossing test fails on the second revision in every
+seed and passes on the third. `make signoff` from a clean checkout of all
+three revisions has not been run for release 1.1; the base and second
+revisions' verdicts are those of release 1.0.
 
 ## Using it
 
