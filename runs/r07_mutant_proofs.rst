@@ -134,7 +134,9 @@ harness finds a difference on a mutant that the benches catch (controls 1, 5,
 27, 94, 96, 101 and 111, traces in ``build/formal/mutants``). Three checks
 fail without their assumption: 15 with a reset of one edge, 26 without the
 push rule (the induction does not close) and 30 without the drain rule (a
-counterexample). The 18 checks took a few minutes in all.
+counterexample). ``make mutant-proofs`` ran the 18 checks in 11.5 minutes on
+commit a095730. Mutant 15 on the third revision's register crossings and a
+control there were added later (run r09) and passed in 64 and 2 s.
 
 The equivalence checker gave no answer on 17 after 900 s, and reported a
 difference on 3 and 98 that needs a reset pulse with no clock edge in it,
