@@ -462,9 +462,29 @@ layouts).
 The outputs and input setup agree within 3 ps in every case. Input hold is
 pessimistic in the models by up to 36 ps, the largest being ``apb_write`` at
 the slow corner in both modes and every revision (up to 9 ps on
-``apb_wdata[4:0]``, 2 ps or less elsewhere). The cause of the 36 ps was not found. ``make views-compare-cases``
-shows the comparison catching three spoiled models and two wrappers without
-the derate correction (``tests/cases/compare_views_*.sed``).
+``apb_wdata[4:0]``, 2 ps or less elsewhere).
+
+The 36 ps come from one gate. ``apb_write`` reaches the enable multiplexer of
+MODE bit 0 (an ``sg13g2_a22oi_1``) on two inputs, directly and through an
+inverter, and the layout tool that writes the models gives such a gate a
+shorter early delay when both inputs switch together (30.6 ps at the slow
+corner, with a faster output slew). The comparison's flat timer gives no such
+credit. The model therefore equals the layout tool's own flat timing of the
+block within 0.1 ps, and written without the credit it agrees with the
+comparison's flat timing within 2 ps on every port. The offset stays between
+35.3 and 36.0 ps over input slews of 0 to 2.5 ns on ``apb_write`` and 0 to
+1.26 ns on ``pclk`` at the slow corner, since the port is buffered before the
+two inputs part, so at the chip it stays on the pessimistic side. These
+figures come from a separate timing session on the base layout's views, not
+from a make target. ``apb_wdata[1:0]`` enter the same gate and carry 7 ps of
+the faster slew.
+
+The comparison fails where a model is more than 5 ps optimistic on any port
+and check, since an optimistic model hides a miss at the chip, or more than
+50 ps pessimistic, the hold uncertainty that the chip already holds. The
+clean models reach 1 ps and 36 ps. ``make views-compare-cases`` shows the
+comparison failing on three spoiled models and two wrappers without the
+derate correction (``tests/cases/compare_views_*.sed``).
 
 The abstract was not placed or routed at a level above, and the SPEF and SDC
 files were not read by another tool.

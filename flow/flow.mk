@@ -335,7 +335,8 @@ views-cases: $(VIEWS_WORK)/check.done
 	echo "Views cases: all $(words $(VIEWS_CASES)) fail as they should"
 
 # Compare each mode's timing model at each corner with the flat netlist on its parasitics
-# A difference is reported. A port missing or timed on one side only fails.
+# A port missing or timed on one side only fails, as does a model more than
+# 5 ps optimistic or 50 ps pessimistic against the flat block.
 COMPARE_SCRIPT := scripts/compare_views.tcl
 COMPARE_CASES := $(sort $(wildcard tests/cases/compare_views_*.sed))
 
@@ -353,8 +354,9 @@ views-compare: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 # See the comparison catch each spoiled timing model
 # A case is a sed script on the model named on its view line. Its expect line
 # gives a fault kind, or a port, a check and the least difference in ns with
-# its sign. A wrapper line "uncorrected" leaves the block's derate off the
-# model's delays, and the model may then stay as it is.
+# its sign, which the comparison must then fail on. A wrapper line
+# "uncorrected" leaves the block's derate off the model's delays, and the
+# model may then stay as it is.
 # These cases are not named views_*, because the read-back passes them.
 views-compare-cases: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	@[ -n "$(COMPARE_CASES)" ] || { echo "Compare cases: none found in tests/cases"; exit 1; }
@@ -384,7 +386,8 @@ views-compare-cases: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	            [ $$status -ne 0 ] && [ -n "$$shown" ]; caught=$$? ;; \
 	        *) shown=$$(echo "$$expected" | awk 'NR == FNR { port = $$1; check = $$2; least = $$3; next } \
 	                $$1 == port && $$3 == check && $$6 * least > 0 && $$6 * $$6 >= least * least' - $$work/work/compare/compare_$${mode}_$$corner.txt); \
-	            [ $$status -eq 0 ] && [ -n "$$shown" ]; caught=$$? ;; \
+	            failed=$$(grep -F "FAIL " $$work/compare.log | grep -m1 -F ": $$(echo "$$expected" | awk '{ print $$1, $$2 }'),"); \
+	            [ $$status -ne 0 ] && [ -n "$$shown" ] && [ -n "$$failed" ]; caught=$$? ;; \
 	    esac; \
 	    if [ $$caught -eq 0 ]; then \
 	        echo "Case $$case: $$shown" | tr -s ' '; \

@@ -236,6 +236,14 @@ switch $session {
         }
         set counts {}
         set largest {}
+
+        # Limits on the model against the flat block, in ns
+        # An optimistic model hides a miss at the chip, so it may differ only by
+        # the rounding and table interpolation seen on the clean views (1 ps). A
+        # pessimistic one may take at most the hold uncertainty that the chip
+        # already holds.
+        set optimism_limit 0.005
+        set pessimism_limit 0.050
         foreach port $ports {
             foreach side {model flat} {
                 if {![dict exists [set $side] $port]} { fault ports "$port is missing from the [dict get {model model flat {flat netlist}} $side]" }
@@ -262,6 +270,13 @@ switch $session {
                     continue
                 }
                 set difference [expr {$model_slack - $flat_slack}]
+                if {$difference > $optimism_limit} {
+                    fault optimistic [format "%s %s, model %.3f against flat %.3f, %+.3f ns beyond %.3f" \
+                        $port $check $model_slack $flat_slack $difference $optimism_limit]
+                } elseif {$difference < -$pessimism_limit} {
+                    fault pessimistic [format "%s %s, model %.3f against flat %.3f, %+.3f ns beyond %.3f" \
+                        $port $check $model_slack $flat_slack $difference $pessimism_limit]
+                }
                 dict incr counts $group
                 if {![dict exists $largest $group] || abs($difference) > abs([lindex [dict get $largest $group] 1])} {
                     dict set largest $group [list $port $difference $model_slack $flat_slack]
