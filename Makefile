@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/hdma.toml
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test function model-check picture signoff power-sources
+.PHONY: all test function model-check picture signoff power-sources antenna
 .PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-cases eco-signoff
 .PHONY: eco2-source eco2-function eco2-model-check eco2-gds eco2-equivalence eco2-views eco2-views-copy eco2-checks eco2-signoff
 
@@ -206,6 +206,24 @@ eco2-signoff: eco2-gds
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO2_CONFIG) --check || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(ECO2_MAKE) own-checks $(ECO2_OWN) || status=1; \
+	exit $$status
+
+# Antennas of every revision's GDS with diodes counted layer by layer, the
+# three side by side, then the check's bad case on the base's GDS
+ANTENNA_BASE = DESIGN_DEF=$(FINAL_DEF) GDS=$(FINAL_GDS)
+antenna: eco2-gds
+	@mkdir -p build/own
+	@$(MAKE) --no-print-directory own-antenna $(ANTENNA_BASE) > build/own/antenna_base.log 2>&1 & base=$$!; \
+	$(ECO_MAKE) own-antenna $(ECO_OWN) > build/own/antenna_eco.log 2>&1 & second=$$!; \
+	$(ECO2_MAKE) own-antenna $(ECO2_OWN) > build/own/antenna_eco2.log 2>&1 & third=$$!; \
+	status=0; \
+	for revision in base:$$base:antenna_base second:$$second:antenna_eco third:$$third:antenna_eco2; do \
+	    name=$${revision%%:*}; rest=$${revision#*:}; process=$${rest%%:*}; log=$${rest#*:}; \
+	    wait $$process; result=$$?; [ $$result -eq 0 ] || status=1; \
+	    echo "== antenna, $$name revision, exit $$result"; \
+	    cat build/own/$$log.log; \
+	done; \
+	$(MAKE) --no-print-directory own-antenna-cases $(ANTENNA_BASE) || status=1; \
 	exit $$status
 
 # Whole sign-off of every revision: the base's views, its sign-off run, own

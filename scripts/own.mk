@@ -19,7 +19,7 @@ IR_SHARE_PCT := 1.0
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_FILTER := grep -v "^\[INFO ODB\|^\[WARNING ODB\|^\[INFO ORD-0030\|^OpenROAD \|^Features included\|^This program is licensed\|^Components of this program"
 
-.PHONY: own-checks own-cases $(addprefix own-,$(OWN_CHECKS)) own-activity own-gds
+.PHONY: own-checks own-cases $(addprefix own-,$(OWN_CHECKS)) own-activity own-gds own-antenna own-antenna-cases
 
 # Run every own check, then fail if any failed
 own-checks:
@@ -86,6 +86,34 @@ own-topmetal2:
 own-gds:
 	@mkdir -p $(OWN_WORK)
 	@$(KLAYOUT_PYTHON) scripts/def_to_gds.py $(DESIGN_DEF) $(OWN_WORK)/$(DESIGN_STAGE).gds
+
+# Check the antennas of the GDS with diodes counted layer by layer
+# It takes about 14 minutes, so own-checks leaves it out.
+ANTENNA_CASES := $(sort $(wildcard tests/cases/antenna_*.py))
+own-antenna:
+	@$(OWN_PYTHON) scripts/check_antenna.py $(GDS) --work $(OWN_WORK)/antenna
+
+# See the antenna check fail on each small layout that a case draws
+own-antenna-cases:
+	@[ -n "$(ANTENNA_CASES)" ] || { echo "Antenna cases: none found in tests/cases"; exit 1; }
+	@missed=""; \
+	for case in $(ANTENNA_CASES); do \
+	    name=$$(basename $$case .py); \
+	    work=$(OWN_WORK)/cases/$$name; \
+	    mkdir -p $$work; \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    $(KLAYOUT_PYTHON) $$case $(GDS) $$work/case.gds > $$work/case.log 2>&1 \
+	        && $(OWN_PYTHON) scripts/check_antenna.py $$work/case.gds --top probe --work $$work >> $$work/case.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -q "^FAIL antenna: $$expected," $$work/case.log; then \
+	        echo "Case $$case: $$(grep -m1 "^FAIL antenna: $$expected," $$work/case.log)"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, '$$expected' expected), see $$work/case.log"; \
+	        missed="$$missed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "Antenna cases not caught:$$missed"; exit 1; fi; \
+	echo "Antenna cases: all $(words $(ANTENNA_CASES)) fail as they should"
 
 # See each own check fail on its bad inputs
 # A TopMetal2 case edits the design's GDS, or the DEF streamed to GDS where there is none yet.

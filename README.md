@@ -126,6 +126,7 @@ Make `build/` a link to a folder with room for the layout databases.
 | `make views-compare` | each mode's timing model at each corner against the block's own timing from its netlist and SPEF, port by port, in a small wrapper |
 | `make own-cases`, `make views-cases`, `make views-compare-cases` | the own checks, the view read-back and the view comparison, each seen failing on the bad inputs in `tests/cases` |
 | `make own-checks` | the own checks of the targets that sign-off does not measure |
+| `make antenna` | each revision's GDS through the kit's antenna deck with a net's diode counted only on the layers that reach it, then the check's bad case (about 15 minutes, not part of `make signoff`) |
 | `make mutant-proofs` | each surviving mutant checked against its unit as designed, on both revisions, with a control for each harness (`formal/mutants/README.rst`) |
 | `make cdc-test REV_RTL=dir` | the register crossing test on the register units in `dir` (default `rtl`), in 16 seeds, with a synchronizer model whose first stage may resolve one edge late (`CDC_SYNC=plain` takes the RTL synchronizer instead) |
 | `make cdc-test-expect` | the register crossing test on the second revision, which must fail it, and on the third, which must pass it within its own bounds |
