@@ -146,6 +146,23 @@ The loop slacks come from the own loop check on each final layout, on wires
 estimated from placement, and the idle power from the own power check on
 extracted wires, with each revision's own bench.
 
+Antennas and fill
+-----------------
+
+The abstract gives the gate area of every input that drives a cell
+(``ANTENNAGATEAREA``) and the diffusion area of every output
+(``ANTENNADIFFAREA``), so your router can repair the nets that reach the
+block. The inputs that drive no register (see the timing models below) have
+neither. Inside the block, the router repairs antennas with ``sg13g2_antennanp``
+diodes, and sign-off's DRC found no antenna marker on any revision's GDS. The
+kit's antenna deck takes a net's diode as protecting every layer, even where
+only a higher metal joins the diode to the gate. ``make antenna`` therefore
+also runs the deck with each layer's ratio counting a diode only where that
+layer reaches it. No revision's GDS has a marker there either (run r10).
+
+The GDS holds filler cells and no metal fill. The kit's density rules were
+not run on the block, and are left to the chip's fill.
+
 Hand-off views
 --------------
 
