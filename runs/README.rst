@@ -130,6 +130,18 @@ corner with 50 ps uncertainty.
      - 2 cells added, 0 removed, 0 moved
      - 53.99%
      - `r09_third_revision.rst <r09_third_revision.rst>`_
+   * - r10
+     - 48db585
+     - clean-checkout ``make signoff`` of all three revisions, comparison limits, antennas by layer
+     - +0.58 (sign-off's RC)
+     - +0.671
+     - 0.00
+     - +0.09 / +0.088, +0.087, +0.087
+     - as r05, r06 and r09
+     - 0 DRC markers at sign-off, 0 antenna markers by layer
+     - as r05, r06 and r09, byte for byte
+     - 53.96%, 53.99%, 53.99%
+     - `r10_release_1_1.rst <r10_release_1_1.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was

@@ -22,7 +22,8 @@ revision is signed off: each passes every sign-off check but the mutant score,
 which stays open in `signoff/pending`. The figures come from runs r05 (base),
 r06 (second revision) and r09 (third revision, built from commit 8bfc488) in
 `runs/`, whose layouts later builds repeated byte for byte, except where
-another run is named.
+another run is named. A clean checkout of release 1.1 (commit 48db585, run
+r10) gave every figure again.
 
 | Target | Specification | Base (r05) | Second revision (r06) | Third revision (r09) | Source |
 |---|---|---|---|---|---|
@@ -42,6 +43,7 @@ another run is named.
 | The block's share of the IR drop | 1% per rail (integration notes) | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | 0.052% VDD, 0.060% VSS | own check `ir-share` |
 | Scan | eight chains within 1% | 1,363 to 1,364 flops | 1,363 to 1,372 flops | 1,363 to 1,374 flops | own check |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | 0 DRC markers, LVS and routing clean | sign-off |
+| Antennas, a diode counted only on the layers that reach it | no marker | 0 markers (r10) | 0 markers (r10) | 0 markers (r10) | own check `antenna` |
 | Mutants caught | 26 of 30 | 23 of 30, every survivor proved unobservable (r07) | 22 of 30, every survivor proved unobservable (r07) | 23 of 30, every survivor proved unobservable | sign-off, `make mutant-proofs` |
 | Register requests behind the APB reset, first synchronizer stages late at random | third revision only | fails (design review E3) | fails in every seed (E3) | passes in 16 seeds | `make cdc-test`, `make cdc-test-expect` |
 
@@ -88,7 +90,8 @@ which its proved survivors limit.
 
 ## Release 1.1
 
-Release 1.1 adds the third revision. Its RTL and model change is
+Release 1.1 is commit 48db585 and adds the third revision. Its RTL and model
+change is
 `eco2/ordered_requests.patch` and its bench change
 `eco2/ordered_requests_bench.patch`, applied to a copy of the second
 revision's sources (`make eco2-source`); its layout is the same ECO stage on
@@ -98,14 +101,24 @@ base and second revisions build as in release 1.0, their layouts byte for
 byte. You rebuild each revision with `make gds`, `make eco-gds` and
 `make eco2-gds`, and sign off all three with `make signoff`.
 
-Release 1.1 is not signed off (run r09). The third revision's whole run ended
-with SIGNOFF OPEN hdma_eco2, 31 passed, open: mutants (23 of 30, every
-survivor proved unobservable), with all 9 own checks passing, and
+Release 1.1 is not signed off (runs r09 and r10). The third revision's whole
+run ended with SIGNOFF OPEN hdma_eco2, 31 passed, open: mutants (23 of 30,
+every survivor proved unobservable), with all 9 own checks passing, and
 `signoff run --release` with SIGNOFF FAIL hdma_eco2, 31 passed, failed:
 mutants. The register crossing test fails on the second revision in every
-seed and passes on the third. `make signoff` from a clean checkout of all
-three revisions has not been run for release 1.1; the base and second
-revisions' verdicts are those of release 1.0.
+seed and passes on the third. `make signoff` on a clean checkout of 48db585
+with an empty build folder (run r10, 162 minutes) ended with SIGNOFF OPEN on
+all three revisions (29, 30 and 30 passed, open: mutants, with the lock check
+not applicable in that clone), all 9 own checks passing on each, every bad
+case caught, the three DEF files byte for byte as in the working build and
+every figure as in runs r05, r06 and r09.
+
+Two checks were added after release 1.1, with no change to the design or its
+layouts. The comparison of the timing models with flat timing now fails on a
+model more than 5 ps optimistic or 50 ps pessimistic on any port (the models
+lie between +1 and -36 ps, and the integration notes give the cause of the
+36 ps), and `make antenna` reads each revision's GDS with a net's diode
+counted only on the layers that reach it, with no marker on any revision.
 
 ## Using it
 
