@@ -78,6 +78,29 @@ figures repeat those of runs r05, r06 and r09:
      - 2,790
      - 2,499
 
+A second clean checkout, of commit 82fafce with the comparison limits, ran
+alone on the machine. It signed off the base and the second revision as
+above, and built the third revision's views and passed their read-back and
+their comparison within the limits, before it was stopped in the third
+revision's sign-off run (after 114 minutes) so that the work could land in
+time. The third revision's sign-off and own checks were therefore not
+repeated there.
+
+.. code-block:: text
+
+   SIGNOFF OPEN hdma (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, levels, faults
+   Own checks: all 9 passed on 12_final
+   Own cases: all 12 fail as they should
+   SIGNOFF OPEN hdma_eco (not signed off): 30 passed; open: mutants; not applicable: lock, levels, faults
+   Own checks: all 9 passed on eco
+   ECO cases: all 1 fail as they should
+   Views cases: all 9 fail as they should
+   Compare cases: all 5 caught
+
+Its three DEF files are byte for byte those of the working build. The DRC
+check alone took 2,354 s on the base and 2,430 s on the second revision
+there, against 683 to 740 s in the release runs of r08 and r09.
+
 A rehearsal of the continuous integration on a clean clone of commit 8548165
 (``.ci/run`` with an empty home folder) passed its 14 checks in 34 minutes,
 with this run on the machine.
