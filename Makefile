@@ -208,6 +208,80 @@ eco2-signoff: eco2-gds
 	$(ECO2_MAKE) own-checks $(ECO2_OWN) || status=1; \
 	exit $$status
 
+# 130 MHz grade
+# The third revision's sources, with the grade's patches where it has any, laid
+# out afresh by the same flow in a build of its own. The grade's functional
+# constraints set the core period, and its settings file the rest.
+GRADE := 130
+GRADE_CONFIG := signoff/hdma_$(GRADE).toml
+GRADE_SDC := constraints/hdma_$(GRADE)_func.sdc
+GRADE_SOURCE := build/grade/src
+GRADE_FLOW := build/grade/flow
+GRADE_LAYOUT := $(GRADE_FLOW)/layout
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW) RTL_FILES="$(addprefix $(GRADE_SOURCE)/,$(RTL_FILES))" \
+    FUNC_SDC=$(GRADE_SDC) FLOW_GRADE=$(GRADE) EARLY_CONFIG=$(GRADE_CONFIG)
+
+.PHONY: grade-source grade-function grade-model-check grade-place grade-equivalence grade-gds grade-views grade-views-copy
+.PHONY: grade-checks grade-signoff
+
+# Copy the third revision's sources and apply the grade's patches
+grade-source: $(GRADE_SOURCE)/design.json
+
+$(eval $(call source_stamp,grade_source,$(GRADE_PATCHES) $(GRADE_SDC) design.json scripts/eco_design.py))
+$(GRADE_SOURCE)/design.json: $(ECO2_SOURCE)/design.json $(SUMS_DIR)/grade_source.sum
+	@rm -rf $(GRADE_SOURCE)
+	@mkdir -p $(GRADE_SOURCE)
+	@cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/model $(ECO2_SOURCE)/tb $(GRADE_SOURCE)/
+	@for patch in $(GRADE_PATCHES); do \
+	    echo "Grade: applying $$patch to $(GRADE_SOURCE)"; \
+	    patch -d $(GRADE_SOURCE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch \
+	        || { rm -rf $(GRADE_SOURCE); exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(GRADE_SOURCE) --sdc $(GRADE_SDC) > $@.new && mv $@.new $@
+
+# Testbench, coverage and mutants of the grade, at its own period
+grade-function: grade-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/grade_function
+
+# Drain bound of the grade's model
+grade-model-check: grade-source
+	@BUILD_DIR=$(abspath build/grade/model) $(GRADE_SOURCE)/model/run_drain_check.sh
+
+# The grade through placement, with its floorplan checks and early sign-off
+grade-place: grade-source
+	@$(GRADE_MAKE) place check-floorplan early
+
+# The grade's placed netlist proved equal to its RTL
+grade-equivalence: grade-source
+	@$(GRADE_MAKE) equivalence
+
+# The grade to GDS
+grade-gds: grade-source
+	@$(GRADE_MAKE) gds
+
+# Hand-off views of the grade, read back and compared with its flat timing
+grade-views: grade-gds
+	@$(GRADE_MAKE) views views-cases views-compare views-compare-cases
+
+grade-views-copy: grade-gds
+	@$(GRADE_MAKE) views-copy VIEWS_COMMITTED=views/hdma_$(GRADE)
+
+# Own checks of the grade's layout
+GRADE_OWN = DESIGN_DEF=$(GRADE_LAYOUT)/12_final.def DESIGN_NETLIST=$(GRADE_LAYOUT)/12_final.v GDS=$(GRADE_LAYOUT)/12_final.gds \
+    IR_REPORT=$(SIGNOFF_BUILD)/hdma_$(GRADE)/report.json DESIGN_JSON=$(GRADE_SOURCE)/design.json OWN_BUILD=build/grade/own
+grade-checks: grade-gds
+	@$(GRADE_MAKE) own-checks $(GRADE_OWN)
+
+# Whole sign-off of the grade, after its views
+grade-signoff: grade-gds
+	@status=0; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	$(OWN_PYTHON) scripts/power_sources.py $(GRADE_LAYOUT)/12_final.def $(GRADE_CONFIG) --check || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(GRADE_MAKE) own-checks $(GRADE_OWN) || status=1; \
+	exit $$status
+
 # Antennas of every revision's GDS with diodes counted layer by layer, the
 # three side by side, then the check's bad case on the base's GDS
 ANTENNA_BASE = DESIGN_DEF=$(FINAL_DEF) GDS=$(FINAL_GDS)

@@ -1,6 +1,7 @@
 # Functional mode
 
-set clk_period 8.333
+# A faster grade sets its own core period before it reads this file
+if {![info exists clk_period]} { set clk_period 8.333 }
 set pclk_period 20.0
 
 # Clocks

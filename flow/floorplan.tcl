@@ -42,6 +42,21 @@ set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) *
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_width [expr {round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+
+# Take the die from a reference abstract where the settings name one
+# The core keeps its margins inside that die, so rows and SRAM bands follow it.
+if {[info exists outline_reference]} {
+    if {![regexp -line {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read_file $outline_reference] -> die_width die_height]} {
+        utl::error FLW 11 "$outline_reference gives no SIZE"
+    }
+    set core_width [expr {$die_width - 2 * $core_margin_x}]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+    if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+        || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+        utl::error FLW 12 "the die of $outline_reference leaves a core off the row and site grid"
+    }
+    puts [format "Floorplan: die taken from %s" $outline_reference]
+}
 puts [format "Floorplan: SRAM area %.0f um2, scan-mapped cell area %.0f um2" $sram_area $cell_area]
 puts [format "Floorplan: core %.2f x %.2f um for %.0f um2" $core_width $core_height $core_area]
 puts [format "Floorplan: die %.2f x %.2f um, %.0f um2, %.4f:1" $die_width $die_height \

@@ -12,8 +12,13 @@ endif
 OPENROAD ?= openroad -exit -no_init -threads 4
 STD_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-FLOW_SDC := constraints/hdma_func.sdc constraints/hdma_shift.sdc constraints/hdma_common.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+# Functional constraints, and a grade's settings read after the block's own
+# A grade's functional constraints set its core period and read hdma_func.sdc.
+FUNC_SDC ?= constraints/hdma_func.sdc
+FLOW_GRADE ?=
+export FLOW_GRADE
+FLOW_SDC := $(FUNC_SDC) $(filter-out $(FUNC_SDC),constraints/hdma_func.sdc) constraints/hdma_shift.sdc constraints/hdma_common.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
@@ -43,7 +48,7 @@ $(eval $(call source_stamp,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC)))
 $(SYNTH_DIR)/hdma.v: $(SUMS_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis: $(words $(RTL_FILES)) files into $@"
-	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.txt
 
@@ -52,9 +57,9 @@ synth-units:
 	@for bins in 8 16 32; do \
 	    echo "Synthesis: BLOCK_BINS=$$bins, flat and by unit"; \
 	    mkdir -p $(UNITS_DIR)/bins$$bins/flat $(UNITS_DIR)/bins$$bins/units; \
-	    SYNTH_OUT=$(UNITS_DIR)/bins$$bins/flat SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
+	    SYNTH_OUT=$(UNITS_DIR)/bins$$bins/flat SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	        SYNTH_PARAMETERS="BLOCK_BINS=$$bins" $(SYNTHESIS) > $(UNITS_DIR)/bins$$bins/flat/synth.log 2>&1 || exit 1; \
-	    SYNTH_OUT=$(UNITS_DIR)/bins$$bins/units SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/hdma_func.sdc \
+	    SYNTH_OUT=$(UNITS_DIR)/bins$$bins/units SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	        SYNTH_PARAMETERS="BLOCK_BINS=$$bins" SYNTH_KEEP_UNITS=1 $(SYNTHESIS) > $(UNITS_DIR)/bins$$bins/units/synth.log 2>&1 || exit 1; \
 	    grep -h "^cells\|^registers\|^area\|^worst slack" $(UNITS_DIR)/bins$$bins/flat/results.txt; \
 	    UNIT_LIBERTY=$(STD_LIBERTY) $(UNIT_CELLS) $(UNITS_DIR)/bins$$bins/units/hdma.v hdma \
@@ -108,7 +113,8 @@ place: $(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/modes.done
 $(LAYOUT_DIR)/modes.done: $(LAYOUT_DIR)/7_detail_place.odb flow/check_mode.tcl $(FLOW_COMMON)
 	@for mode in func shift; do \
 	    echo "Layout: constraints of $$mode"; \
-	    LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_SDC=constraints/hdma_$$mode.sdc \
+	    sdc=constraints/hdma_$$mode.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC); \
+	    LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_SDC=$$sdc \
 	        $(LAYOUT) flow/check_mode.tcl > $(LAYOUT_DIR)/check_$$mode.log 2>&1 \
 	        || { tail -n 30 $(LAYOUT_DIR)/check_$$mode.log; exit 1; }; \
 	done
@@ -156,8 +162,9 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/hdma.v $(EQUIVALENCE_SCRIPT)
 	    $(EQUIVALENCE)
 
 # Judge constraints and taps of the placed design
+EARLY_CONFIG ?= signoff/hdma.toml
 early: $(PLACED_DEF)
-	signoff run signoff/hdma.toml --early $(PLACED_DEF)
+	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF)
 
 # Draw the placed design
 layout-image: $(LAYOUT_DIR)/placed.png
@@ -251,14 +258,20 @@ define strip_writer
 	@sed -i '/generated-by: /d' $(1)
 endef
 
-# Copy the constraints with the common file inlined and no input drive
+# Copy the constraints with the files they read inlined and no input drive
 # The views take no driving cell, so that no arc of a timing model counts the clock port's.
-$(VIEWS_WORK)/%.sdc: constraints/hdma_%.sdc constraints/hdma_common.sdc
+define inline_sdc
 	@mkdir -p $(VIEWS_WORK)
-	@sed -e '/^source constraints\/hdma_common.sdc$$/{r constraints/hdma_common.sdc' -e 'd}' $< | sed '/set_driving_cell/d' > $@
+	@sed -e '/^source constraints\/hdma_func.sdc$$/{r constraints/hdma_func.sdc' -e 'd}' $< \
+	    | sed -e '/^source constraints\/hdma_common.sdc$$/{r constraints/hdma_common.sdc' -e 'd}' | sed '/set_driving_cell/d' > $@
 	@if grep -q "set_driving_cell\|hdma_common" $@ || ! grep -q "^set_load" $@; then \
 	    echo "Views: $@ still drives its inputs or lacks the common constraints"; rm -f $@; exit 1; fi
 	@echo "Views: $@ from $< without set_driving_cell"
+endef
+$(VIEWS_WORK)/func.sdc: $(FUNC_SDC) constraints/hdma_func.sdc constraints/hdma_common.sdc
+	$(inline_sdc)
+$(VIEWS_WORK)/shift.sdc: constraints/hdma_shift.sdc constraints/hdma_common.sdc
+	$(inline_sdc)
 
 # Write one corner's timing model and parasitics in a session of its own
 # With several corners loaded the fast model takes the slow corner's delays.

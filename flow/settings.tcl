@@ -193,3 +193,10 @@ set cell_gds $kit_platform/gds/sg13g2_stdcell.gds
 set sram_gds $kit_sram/gds/$sram_cell.gds
 set layout_tech $kit_platform/sg13g2.lyt
 set forbidden_gds_layers {134}
+
+# Grade
+# A faster grade of the block reads its own settings after these, from the
+# file that FLOW_GRADE names.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source flow/grade_$::env(FLOW_GRADE).tcl
+}

@@ -221,28 +221,38 @@ proc clock_source {term} {
 }
 
 # Follow a net to the scan pin that it feeds, through buffers and the lockup latch
+# Every buffer and latch on the way is searched, since the chain can share a
+# flop's output with a functional output buffer. A port other than a scan
+# output counts only where no scan pin follows.
 proc next_stage {net} {
-    set latches 0
-    for {set depth 0} {$depth < 64} {incr depth} {
+    set queue [list [list $net 0]]
+    set visited {}
+    set output ""
+    while {[llength $queue] && [llength $visited] < 256} {
+        lassign [lindex $queue 0] net latches
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
         foreach term [$net getBTerms] {
-            if {[$term getIoType] eq "OUTPUT"} { return [list port [$term getName] $latches] }
+            if {[$term getIoType] ne "OUTPUT"} continue
+            if {[string match scan_out* [$term getName]]} { return [list port [$term getName] $latches] }
+            if {$output eq ""} { set output [list port [$term getName] $latches] }
         }
-        set following ""
         foreach term [$net getITerms] {
             set pin [[$term getMTerm] getName]
             set inst [$term getInst]
             if {$pin eq "SCD"} { return [list flop $inst $latches] }
             if {$pin eq "D" && [$inst findITerm GATE_N] ne "NULL"} {
-                incr latches
                 set following [[$inst findITerm Q] getNet]
+                if {$following ne "NULL"} { lappend queue [list $following [expr {$latches + 1}]] }
             } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 set following [[$inst findITerm X] getNet]
+                if {$following ne "NULL"} { lappend queue [list $following $latches] }
             }
         }
-        if {$following eq "" || $following eq "NULL"} { return [list none {} $latches] }
-        set net $following
     }
-    return [list none {} $latches]
+    if {$output ne ""} { return $output }
+    return [list none {} 0]
 }
 
 set faults {}

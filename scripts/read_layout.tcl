@@ -25,7 +25,7 @@ proc read_layout {check corner} {
     read_def $def
     read_liberty $kit_platform/lib/sg13g2_stdcell_${corner}.lib
     read_liberty $kit_sram/lib/${sram_cell}_${corner}.lib
-    read_sdc constraints/hdma_func.sdc
+    read_sdc $::flow_sdc
     set block [ord::get_db_block]
     puts "[string totitle $check]: read $def, [llength [$block getInsts]] instances, $corner Liberty"
     return $def
