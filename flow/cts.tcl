@@ -127,21 +127,35 @@ foreach key [lsort [array names bank_gate]] {
 }
 
 # Put the late change's registers on small leaves of their own
+# Where the settings name reserved regions, each region's registers get leaves
+# of their own, named after the region, so that every region keeps free sinks
+# for later changes.
+if {[info exists reserved_leaves]} {
+    set leaf_regions $reserved_leaves
+} else {
+    set leaf_regions [list {} $config_leaf_registers]
+}
 set leaf_index 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
-    foreach pattern $config_leaf_registers {
-        if {[string match $pattern $name]} {
-            lappend config_registers([[[$inst findITerm CLK] getNet] getName]) $inst
-            break
+    foreach {region patterns} $leaf_regions {
+        set found 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend config_registers([list $region [[[$inst findITerm CLK] getNet] getName]]) $inst
+                set found 1
+                break
+            }
         }
+        if {$found} break
     }
 }
-foreach net_name [lsort [array names config_registers]] {
+foreach key [lsort [array names config_registers]] {
+    lassign $key region net_name
     set net [$block findNet $net_name]
-    set registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $config_registers($net_name)]
-    if {[llength [sinks_of $net]] <= $config_leaf_size} continue
+    set registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $config_registers($key)]
+    if {$region eq "" && [llength [sinks_of $net]] <= $config_leaf_size} continue
     set groups [expr {int(ceil(double([llength $registers]) / $config_leaf_size))}]
     set per_group [expr {int(ceil(double([llength $registers]) / $groups))}]
     for {set start 0} {$start < [llength $registers]} {incr start $per_group} {
@@ -153,7 +167,8 @@ foreach net_name [lsort [array names config_registers]] {
             set sum_x [expr {$sum_x + [microns $x]}]
             set sum_y [expr {$sum_y + [microns $y]}]
         }
-        set leaf [add_buffer config_leaf_$leaf_index $config_leaf_cell $net \
+        set leaf_name [expr {$region eq "" ? "config_leaf_$leaf_index" : "reserved_leaf_${region}_$leaf_index"}]
+        set leaf [add_buffer $leaf_name $config_leaf_cell $net \
             [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
         foreach register $members {
             set term [$register findITerm CLK]
@@ -161,6 +176,9 @@ foreach net_name [lsort [array names config_registers]] {
             $term connect [output_of $leaf]
         }
         $leaf setDoNotTouch 1
+        if {$region ne ""} {
+            puts "Clock: $leaf_name drives [llength $members] registers of $region and keeps [expr {$clock_leaf_size - [llength $members]}] sinks free"
+        }
         incr leaf_index
     }
 }
@@ -291,6 +309,18 @@ proc sram_arrival {lane bank} {
 }
 
 set target [expr {$register_mean - $sram_clock_lead}]
+
+# Keep the SRAM pins within the skew limit of the latest register
+# Where the settings give a skew margin, the target moves later until the
+# SRAM pins stand that margin inside the limit.
+if {[info exists clock_skew_margin]} {
+    set earliest [expr {[dict get $arrivals max] - $clock_skew_limit + $clock_skew_margin}]
+    if {$target < $earliest} {
+        puts [format "Clock: SRAM target %.3f ns moved to %.3f ns, %.3f ns inside the skew limit of the latest register at %.3f ns" \
+            $target $earliest $clock_skew_margin [dict get $arrivals max]]
+        set target $earliest
+    }
+}
 # Hang each bank gate on its band's trunk buffer
 foreach key [array names bank_gate] {
     [$bank_gate($key) findITerm CLK] connect [output_of $trunk([lindex [split $key ,] 0])]
@@ -335,6 +365,36 @@ foreach key [lsort [array names sram_gates]] {
         build_branch {*}[split $key ,] [lindex $best($key) 0]
     }
     puts "Clock: SRAM branch of lane [lindex [split $key ,] 0] bank [lindex [split $key ,] 1] has [lindex $best($key) 0] buffers"
+}
+
+# Trim each branch by the size of its last buffer
+# A whole stage moves the SRAM pins by about 0.1 ns. Where the settings list
+# cells for the last stage, each is tried on every branch at once, since the
+# branches share no wire, and each branch keeps the one nearest the target.
+if {[info exists sram_branch_last_cells]} {
+    foreach key [array names sram_gates] {
+        set last($key) sram_branch_[string map {, _} $key]_[expr {[lindex $best($key) 0] - 1}]
+        set trim($key) [list $clock_branch_cell 1e9]
+    }
+    foreach cell [concat $clock_branch_cell $sram_branch_last_cells] {
+        foreach key [array names sram_gates] {
+            [$block findInst $last($key)] swapMaster [[ord::get_db] findMaster $cell]
+        }
+        global_connect
+        detailed_placement
+        estimate_on_routes
+        foreach key [lsort [array names sram_gates]] {
+            set arrival [sram_arrival {*}[split $key ,]]
+            puts [format "Clock: SRAM branch %s with a last %s, SRAM pins at %.3f ns for %.3f" $key $cell $arrival $target]
+            if {abs($arrival - $target) < [lindex $trim($key) 1]} {
+                set trim($key) [list $cell [expr {abs($arrival - $target)}]]
+            }
+        }
+    }
+    foreach key [lsort [array names sram_gates]] {
+        [$block findInst $last($key)] swapMaster [[ord::get_db] findMaster [lindex $trim($key) 0]]
+        puts [format "Clock: SRAM branch %s ends on %s, %.3f ns from the target" $key {*}$trim($key)]
+    }
 }
 
 # Delay the pclk tree to the clk register mean

@@ -19,6 +19,11 @@ foreach port {scan_en test_mode} {
 # The enable nets now start at a buffer, so repair takes them like any other net.
 repair_design
 
+# Repair setup where the settings ask for it
+if {[info exists place_setup_repair] && $place_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -115,6 +115,25 @@ foreach inst $macros {
     $channel setSoft
 }
 
+# Cap the density of the logic strip under each lane's SRAMs
+# Where the settings give a cap, the strip's western part is held to it below
+# a row of strip_pin_depth microns along the SRAM pins, which stays free for
+# the read registers and accumulator, so that the compressor's block slots stay
+# near their coder east of the SRAMs.
+if {[info exists strip_max_density]} {
+    foreach inst $macros {
+        if {![regexp {u_bank0\W+u_macro$} [$inst getName]]} continue
+        set box [$inst getBBox]
+        set band_bottom [expr {$core_bottom + floor(([microns [$box yMin]] - $core_bottom) / $band_height) * $band_height}]
+        set strip_top [expr {[microns [$box yMin]] - $macro_halo_y - $strip_pin_depth}]
+        set strip_right [expr {$core_left + $strip_width}]
+        set strip [odb::dbBlockage_create $block [dbu $core_left] [dbu $band_bottom] [dbu $strip_right] [dbu $strip_top]]
+        $strip setMaxDensity $strip_max_density
+        puts [format "Floorplan: strip x %.0f to %.0f, y %.0f to %.0f held to %d%% density" \
+            $core_left $strip_right $band_bottom $strip_top $strip_max_density]
+    }
+}
+
 # Leave room beside the scheduler for the late change
 set spare_right [expr {$core_left + $core_width - 60.0}]
 set spare_top [expr {$core_bottom + 0.5 * $core_height - 40.0}]

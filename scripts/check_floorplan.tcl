@@ -220,34 +220,40 @@ proc clock_source {term} {
     return ""
 }
 
-# Follow a net to the scan pin that it feeds, through buffers and the lockup latch
-# Every buffer and latch on the way is searched, since the chain can share a
-# flop's output with a functional output buffer. A port other than a scan
-# output counts only where no scan pin follows.
+# Follow a net to the scan pin that it feeds, through buffers, inverters and the lockup latch
+# Every buffer, inverter and latch on the way is searched, since the chain can
+# share a flop's output with a functional output buffer, and timing repair
+# drives some of them through pairs of inverters. A scan pin or scan output
+# reached through an odd number of inverters counts as a break. A port other
+# than a scan output counts only where no scan pin follows.
 proc next_stage {net} {
-    set queue [list [list $net 0]]
+    set queue [list [list $net 0 0]]
     set visited {}
     set output ""
     while {[llength $queue] && [llength $visited] < 256} {
-        lassign [lindex $queue 0] net latches
+        lassign [lindex $queue 0] net latches inverted
         set queue [lrange $queue 1 end]
         if {[dict exists $visited [$net getName]]} continue
         dict set visited [$net getName] 1
         foreach term [$net getBTerms] {
             if {[$term getIoType] ne "OUTPUT"} continue
-            if {[string match scan_out* [$term getName]]} { return [list port [$term getName] $latches] }
-            if {$output eq ""} { set output [list port [$term getName] $latches] }
+            if {[string match scan_out* [$term getName]] && !$inverted} { return [list port [$term getName] $latches] }
+            if {$output eq "" && !$inverted} { set output [list port [$term getName] $latches] }
         }
         foreach term [$net getITerms] {
             set pin [[$term getMTerm] getName]
             set inst [$term getInst]
-            if {$pin eq "SCD"} { return [list flop $inst $latches] }
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SCD" && !$inverted} { return [list flop $inst $latches] }
             if {$pin eq "D" && [$inst findITerm GATE_N] ne "NULL"} {
                 set following [[$inst findITerm Q] getNet]
-                if {$following ne "NULL"} { lappend queue [list $following [expr {$latches + 1}]] }
-            } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                if {$following ne "NULL"} { lappend queue [list $following [expr {$latches + 1}] $inverted] }
+            } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
                 set following [[$inst findITerm X] getNet]
-                if {$following ne "NULL"} { lappend queue [list $following $latches] }
+                if {$following ne "NULL"} { lappend queue [list $following $latches $inverted] }
+            } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+                set following [[$inst findITerm Y] getNet]
+                if {$following ne "NULL"} { lappend queue [list $following $latches [expr {!$inverted}]] }
             }
         }
     }
