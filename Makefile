@@ -39,7 +39,8 @@ model-check:
 
 # Every check that a landing must pass
 LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-function eco-model-check eco-equivalence \
-    eco2-function eco2-model-check eco2-equivalence cdc-test-expect
+    eco2-function eco2-model-check eco2-equivalence cdc-test-expect grade-function grade-model-check grade-place grade-equivalence \
+    mutant-proofs
 
 test:
 	@scripts/run_checks.sh $(LANDING_CHECKS)
@@ -264,6 +265,32 @@ grade-gds: grade-source
 grade-views: grade-gds
 	@$(GRADE_MAKE) views views-cases views-compare views-compare-cases
 
+# The grade's abstract against the base's committed one, then each bad case
+GRADE_ABSTRACT := $(GRADE_FLOW)/views/hdma.lef
+ABSTRACT_CASES := $(sort $(wildcard tests/cases/abstract_*.sed))
+.PHONY: grade-abstract
+grade-abstract: grade-views
+	@$(OWN_PYTHON) scripts/compare_lef.py $(GRADE_ABSTRACT) views/base/hdma.lef
+	@[ -n "$(ABSTRACT_CASES)" ] || { echo "Abstract cases: none found in tests/cases"; exit 1; }
+	@missed=""; \
+	for case in $(ABSTRACT_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    work=$(GRADE_FLOW)/views/work/cases/$$name; \
+	    mkdir -p $$work; \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    sed -f $$case $(GRADE_ABSTRACT) > $$work/hdma.lef; \
+	    $(OWN_PYTHON) scripts/compare_lef.py $$work/hdma.lef views/base/hdma.lef > $$work/compare.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -q "^FAIL abstract: .*$$expected" $$work/compare.log; then \
+	        echo "Case $$case: $$(grep -m1 '^FAIL ' $$work/compare.log)"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, '$$expected' expected), see $$work/compare.log"; \
+	        missed="$$missed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "Abstract cases not caught:$$missed"; exit 1; fi; \
+	echo "Abstract cases: all $(words $(ABSTRACT_CASES)) fail as they should"
+
 grade-views-copy: grade-gds
 	@$(GRADE_MAKE) views-copy VIEWS_COMMITTED=views/hdma_$(GRADE)
 
@@ -276,7 +303,7 @@ grade-checks: grade-gds
 # Whole sign-off of the grade, after its views
 grade-signoff: grade-gds
 	@status=0; \
-	$(MAKE) --no-print-directory grade-views || status=1; \
+	$(MAKE) --no-print-directory grade-abstract || status=1; \
 	$(OWN_PYTHON) scripts/power_sources.py $(GRADE_LAYOUT)/12_final.def $(GRADE_CONFIG) --check || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(GRADE_MAKE) own-checks $(GRADE_OWN) || status=1; \
@@ -302,6 +329,7 @@ antenna: eco2-gds
 
 # Whole sign-off of every revision: the base's views, its sign-off run, own
 # checks and their bad cases, then the same for the second and third revisions
+# and the 130 MHz grade
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory views views-cases views-compare views-compare-cases || status=1; \
@@ -311,4 +339,5 @@ signoff: gds
 	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status

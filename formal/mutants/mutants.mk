@@ -1,7 +1,34 @@
 # Property checks of the surviving mutants
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-sources
 
 # Check each survivor against its unit as designed, on every revision
-mutant-proofs: eco-source eco2-source
+# The 130 MHz grade has no patch of its own, so it relies on the third
+# revision's checks only while its sources equal the third revision's.
+mutant-proofs: eco-source eco2-source mutant-sources
 	@$(OWN_PYTHON) formal/mutants/run_checks.py
+
+# See the grade's sources equal the third revision's, then each bad case fail
+SOURCES_CASES := $(sort $(wildcard tests/cases/sources_*.sed))
+mutant-sources: eco2-source grade-source
+	@$(OWN_PYTHON) formal/mutants/same_sources.py $(ECO2_SOURCE)/rtl $(GRADE_SOURCE)/rtl
+	@[ -n "$(SOURCES_CASES)" ] || { echo "Sources cases: none found in tests/cases"; exit 1; }
+	@missed=""; \
+	for case in $(SOURCES_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    file=$$(sed -n 's/^# file: //p' $$case); \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    work=build/formal/sources/$$name; \
+	    rm -rf $$work; mkdir -p $$work; cp $(GRADE_SOURCE)/rtl/* $$work/; \
+	    sed -f $$case $(GRADE_SOURCE)/rtl/$$file > $$work/$$file; \
+	    $(OWN_PYTHON) formal/mutants/same_sources.py $(ECO2_SOURCE)/rtl $$work > $$work.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -q "^FAIL sources: .*$$expected" $$work.log; then \
+	        echo "Case $$case: $$(grep -m1 '^FAIL ' $$work.log)"; \
+	    else \
+	        echo "Case $$case: not caught (exit $$status, '$$expected' expected), see $$work.log"; \
+	        missed="$$missed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "Sources cases not caught:$$missed"; exit 1; fi; \
+	echo "Sources cases: all $(words $(SOURCES_CASES)) fail as they should"
