@@ -499,3 +499,61 @@ the acknowledges. The findings were in the text and in the test's bounds.
        the second revision fails in every seed.
      - this table
 
+
+Releases 1.0 and 1.1, and the 130 MHz grade
+-------------------------------------------
+
+The three revisions (runs r07 to r10 and the release records) were read
+against the requirements, without running a flow. The grade's coder patch,
+tried and not landed (run r11), was read by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L
+     - Every mutant row of the pending list rests on the survivors' property
+       checks, which ``make test`` did not run, so a change to a proved unit
+       would leave a reason that nothing checks.
+     - medium
+     - ``make test`` runs ``make mutant-proofs``, which first holds the
+       130 MHz grade's RTL equal to the third revision's, file for file, so
+       that the third revision's proofs stand for the grade. A changed file
+       fails it (case ``sources_changed_coder``). The grade's own mutant draw
+       cannot run while the locked bench fails one run at 7.692 ns
+       (``signoff/pending``).
+     - ``make test``, ``make mutant-proofs``
+   * - M
+     - The README held 167 lines, with the history of every release and a
+       table of 25 commands.
+     - low
+     - The README keeps the design, the picture, the targets, what is open,
+       how to build and sign off, and where the documents are. The release
+       records in ``runs/`` hold the history.
+     - README
+   * - N
+     - Since the third revision ``config_leaf_1`` holds eight sinks, the
+       fanout limit, and no other leaf was reserved, so a later change that
+       needs a flop has no place on the released trees.
+     - low
+     - The grade's tree keeps named leaves of 5 sinks at most in each lane,
+       the scheduler and both register files. The integration notes list
+       them with their free sinks. The released trees stay as they are.
+     - run r11; integration notes, Free clock sinks for later changes
+   * - P1
+     - The grade's coder patch (both outcomes of the step fetched, the step
+       choosing between them) changes no output: no worked case differs, and
+       a property check proved it equal to the released coder at 8, 16 and
+       32 bins. But ``run_count`` still reaches the duplicated multiplexer's
+       select through the cursor's advance, the multiplexer doubles (6,223
+       more cells), and its function read two module signals that it should
+       take as arguments.
+     - medium
+     - Not landed. The grade closes the coder paths by placement instead
+       (the logic strip's density capped), with the RTL unchanged.
+     - run r11

@@ -81,7 +81,8 @@ the sign-off configuration, and ``make signoff`` fails when they are stale.
 Clocks and modes
 ----------------
 
-``clk`` (120 MHz) and ``pclk`` (50 MHz) are asynchronous to each other.
+``clk`` (120 MHz, or 130 MHz in the grade) and ``pclk`` (50 MHz) are
+asynchronous to each other.
 Inside the block ``clk`` reaches its registers about 2.2 ns after the pin and
 ``pclk`` is delayed to the same mean, so that in scan shift, where the tester
 drives both from one 25 MHz source in phase, the crossings between them hold.
@@ -145,6 +146,105 @@ second only by its read latency (interface document).
 The loop slacks come from the own loop check on each final layout, on wires
 estimated from placement, and the idle power from the own power check on
 extracted wires, with each revision's own bench.
+
+130 MHz grade
+-------------
+
+The 130 MHz grade is the third revision's function at a core clock of
+7.692 ns, laid out afresh. It takes the same place in the chip as every
+revision: its abstract has the base's outline and the base's 182 pins, shape
+for shape, supply pins included (``make grade-abstract`` compares it with
+``views/base/hdma.lef``), and its SRAMs and grid stand where the base's do.
+Inside the core the cells and the clock tree are its own, and ``clk`` reaches
+its registers about 2.3 ns after the pin. Its views are in ``views/hdma_130``,
+and its sign-off configuration is ``signoff/hdma_130.toml``. Software cannot
+tell it from the third revision.
+
+.. list-table:: Figures of the grade at 7.692 ns (idle power at typical)
+   :header-rows: 1
+
+   * - Figure
+     - 130 MHz grade (run r11)
+   * - Idle standard-cell power, share of the workload's
+     - 14.0% (1.771 of 12.617 mW)
+   * - Packer pointer, credit and grant, same-word forward loop slack
+     - +2.20, +3.04, +1.74 ns
+   * - Worst setup and hold slack, sign-off
+     - +0.264, +0.074 ns
+   * - Clock skew and insertion delay
+     - 0.470, 2.282 ns
+
+Free clock sinks for later changes
+----------------------------------
+
+A later change that adds a flop needs a clock leaf with a free sink, since a
+leaf may drive 8 sinks at most. On the released revisions the configuration
+leaves are those of the base, and ``config_leaf_1`` holds 8 sinks since the
+third revision. The grade's tree keeps named leaves of 5 sinks at most in each
+region, each buffered by an ``sg13g2_buf_4`` that the tree builder leaves as
+placed:
+
+.. list-table:: Reserved leaves of the 130 MHz grade
+   :header-rows: 1
+
+   * - Region
+     - Leaf buffer
+     - Clock
+     - Sinks
+     - Free
+     - Location (um)
+   * - Lane 0
+     - ``reserved_leaf_lane0_5``
+     - ``clk``
+     - 3
+     - 5
+     - 870, 1,399
+   * - Lane 1
+     - ``reserved_leaf_lane1_7``
+     - ``clk``
+     - 1, a tree buffer of 2 sinks
+     - 7
+     - 721, 998
+   * - Lane 2
+     - ``reserved_leaf_lane2_9``
+     - ``clk``
+     - 2
+     - 6
+     - 778, 590
+   * - Lane 3
+     - ``reserved_leaf_lane3_11``
+     - ``clk``
+     - 2
+     - 6
+     - 695, 174
+   * - Intake port registers of lanes 1 to 3
+     - ``reserved_leaf_lane1_6``, ``_lane2_8``, ``_lane3_10``
+     - ``clk``
+     - 1 each
+     - 7 each
+     - by the event pins
+   * - Scheduler
+     - ``reserved_leaf_scheduler_12``, ``_13``, ``_14``
+     - the scheduler's gate, a register-level gate, ``clk``
+     - 5, 4, 1
+     - 3, 4, 7
+     - about 2,360 to 2,430, 824 to 835
+   * - Core registers
+     - ``reserved_leaf_core_registers_3``, ``_4``
+     - a register-level gate, ``clk``
+     - 5, 1
+     - 3, 7
+     - about 2,190 to 2,215, 113 to 155
+   * - APB registers
+     - ``reserved_leaf_apb_registers_0``, ``_1``, ``_2``
+     - a register-level gate, ``pclk``, ``pclk``
+     - 2, 5, 4
+     - 6, 3, 4
+     - about 2,190 to 2,210, 60 to 140
+
+The lane leaves clock each bank's ``read_pending`` in the logic strip under
+the lane's SRAMs. The flow's report ``12_final_config_leaves.rpt`` lists every
+sink of these leaves.
 
 Antennas and fill
 -----------------

@@ -923,6 +923,38 @@ Timing budgets
      - inputs go straight into port registers beside their pins, and outputs
        leave from registers beside their pins
 
+130 MHz grade
+~~~~~~~~~~~~~
+
+The 130 MHz grade is the third revision's function at a core period of
+7.692 ns, laid out afresh on the base's die and pins, so that either grade
+takes the same place in the chip. Its functional constraints set the period,
+and every other budget and target is the one above.
+
+The SRAM read sets the grade's ceiling. At the slow corner the read data leaves
+the SRAM 6.90 ns after its clock pin (6.57 ns with the 5% derate), and the
+scan read register needs 0.33 ns of setup, so with 0.25 ns of uncertainty the
+read has 7.692 - 0.25 - 6.90 - 0.33 = +0.21 ns at ideal clocks. A lead ``L``
+of the SRAM clock pins adds to this, less about 0.19 ns of derate on the
+longer SRAM branch (run r11, west banks). The lead counts in the 0.6 ns skew
+over every ``clk`` sink, and the latest register arrives 0.18 ns after the
+register mean (run r11), so ``L`` can reach 0.42 ns. The shortest period is
+then 6.90 + 0.33 + 0.25 + 0.19 - 0.42 = 7.25 ns (138 MHz). Extraction moved
+the SRAM pins and the latest register by up to 0.05 ns each against the
+tree's estimate, so the grade's tree keeps the latest register at most 0.42 ns
+behind the SRAM pins at that estimate. This gave leads of 0.23 to 0.25 ns on
+the west banks and 0.34 to 0.39 ns on the east banks, which put the ceiling of
+this layout at 7.44 ns (134 MHz). The grade keeps about 0.25 ns on the read.
+
+The larger lead takes time from the paths into the SRAMs. The write data
+(``B_DIN``), which comes from the accumulator's increment, keeps +0.92 ns at
+the slow corner, and hold at the SRAM inputs, which hold repair covers, keeps
++0.09 ns at the fast corner (run r11). The coder's path from ``run_count`` to ``group_data`` is
+the other long path (+0.20 ns in run r11). It needs the lane's block slots
+beside the coder, so the grade's floorplan caps the density of the logic strip
+under the SRAMs, except for a row along the SRAM pins that holds the read
+registers.
+
 Clocking
 --------
 
@@ -947,7 +979,8 @@ Each bank's SRAM branch starts at a bank clock gate beside the trunk, enabled
 while either port of the bank is used, and runs about 350 um (east SRAM) or
 1,050 um (west SRAM) as a chain of repeaters to the two port gates at the
 SRAM. The chain is tuned so that the SRAM clock pins arrive 0.3 ns ahead of
-the register mean at the slow corner. At the fast corner the lead is smaller
+the register mean at the slow corner (the 130 MHz grade aims at 0.4 ns, as its
+section above derives). At the fast corner the lead is smaller
 (0.13 to 0.19 ns in run r04). Because the bank gate sits at the root of the branch, the
 whole chain stands still while its bank idles, which is most of the block's
 life.

@@ -142,6 +142,18 @@ corner with 50 ps uncertainty.
      - as r05, r06 and r09, byte for byte
      - 53.96%, 53.99%, 53.99%
      - `r10_release_1_1.rst <r10_release_1_1.rst>`_
+   * - r11
+     - 8c2a77c
+     - the 130 MHz grade: trial at placement, fixes by class, routed to GDS, views
+     - -0.883 at the trial's placement (ideal clocks); +0.20 routed (sign-off's RC)
+     - +0.264
+     - 0.00
+     - +0.09 / +0.074
+     - 1 track at the tree's global route; the RTL attempt 1,644 tracks, stopped
+     - 0 router violations
+     - 30,083 synthesized cells
+     - 53.86%
+     - `r11_grade_130.rst <r11_grade_130.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was

@@ -19,6 +19,26 @@ hdma,setup_slack_ns,0.671076
 hdma,synth_cells,30031
 hdma,timed_endpoints,71298
 hdma,wire_length_um,3.18235e+06
+hdma_130,bench_cycles,15432
+hdma_130,bench_drain_cycles,2123
+hdma_130,bench_events_per_cycle,4
+hdma_130,bench_idle_end_ns,117961
+hdma_130,bench_idle_start_ns,102577
+hdma_130,bench_load_end_ns,85454.3
+hdma_130,bench_load_start_ns,5295.9
+hdma_130,cell_area_um2,1.00145e+06
+hdma_130,core_area_um2,4.097e+06
+hdma_130,die_area_um2,4.18706e+06
+hdma_130,excepted_endpoints,96
+hdma_130,exceptions,8
+hdma_130,hold_slack_ns,0.074067
+hdma_130,max_delays_ns,7.692
+hdma_130,period_ns,7.692
+hdma_130,power_mw,17.949
+hdma_130,setup_slack_ns,0.263907
+hdma_130,synth_cells,30075
+hdma_130,timed_endpoints,71362
+hdma_130,wire_length_um,3.08171e+06
 hdma_eco,bench_cycles,15407
 hdma_eco,bench_drain_cycles,2123
 hdma_eco,bench_events_per_cycle,4
