@@ -154,6 +154,18 @@ corner with 50 ps uncertainty.
      - 30,083 synthesized cells
      - 53.86%
      - `r11_grade_130.rst <r11_grade_130.rst>`_
+   * - r12
+     - 223a58d
+     - the grade's release run, on r11's layout
+     - +0.20 (sign-off's RC)
+     - +0.264
+     - 0.00
+     - +0.09 / +0.074
+     - as r11
+     - 0 DRC markers at sign-off, LVS clean
+     - 30,075 synthesized cells
+     - 53.86%
+     - `r12_release_1_2.rst <r12_release_1_2.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
@@ -162,4 +174,6 @@ last written from the final layout of r05 by
 and its rows of the second revision (``hdma_eco``) from the layout of r06 by
 the same command on ``signoff/hdma_eco.toml``, with ``frozen`` added, and those
 of the third revision (``hdma_eco2``) from the layout of r09 by the same
-command on ``signoff/hdma_eco2.toml``.
+command on ``signoff/hdma_eco2.toml``, and those of the 130 MHz grade
+(``hdma_130``) from the layout of r11 by the same command on
+``signoff/hdma_130.toml``.
