@@ -156,7 +156,7 @@ corner with 50 ps uncertainty.
      - `r11_grade_130.rst <r11_grade_130.rst>`_
    * - r12
      - 223a58d
-     - the grade's release run, on r11's layout
+     - the grade's release run on r11's layout, and every part of ``make signoff`` of all four designs on a clean checkout of 0f8f93c
      - +0.20 (sign-off's RC)
      - +0.264
      - 0.00

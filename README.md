@@ -40,21 +40,24 @@ What stays open, with its figure:
   property check of each survivor's unit proves, under the specification's
   assumptions alone, that none can change an output (run r07,
   `make mutant-proofs`), so no test can catch them.
-- The grade's bench run `test=mode`, and its coverage and mutant checks,
-  which need that run. The locked bench checks the MODE transfer timing
+- The grade's bench run `test=mode`, on the RTL and on both netlists, and
+  its coverage and mutant checks, which need that run. The locked bench checks the MODE transfer timing
   against a window typed in ns for the 8.333 ns clock (45.0 to 53.35 ns),
   and at 7.692 ns the copy lands three to four core cycles after the write,
   as the interface document states, from 43.08 ns on. The grade's RTL equals
   the third revision's file for file, whose bench, coverage and mutant checks
   pass at 8.333 ns.
-- The clean-checkout `make signoff` of all four designs for release 1.2.
 
-The figures come from the runs named in the columns, in `runs/`, built from
-commit 223a58d for the grade. Release 1.1 (the three revisions) is commit 48db585
-(run r10). Release 1.2 adds the grade. Its release
-run (`signoff run signoff/hdma_130.toml --release`, run r12) ended with
-SIGNOFF FAIL hdma_130, 27 passed, failed: bench, coverage, mutants and
-gatesim, each on the bench run `test=mode` alone.
+The figures come from the runs named in the columns, in `runs/`. Release 1.1
+(the three revisions) is commit 48db585 (run r10). Release 1.2 is commit
+0f8f93c and adds the grade (run r12). Its release run
+(`signoff run signoff/hdma_130.toml --release`) ended with SIGNOFF FAIL
+hdma_130, 27 passed, failed: bench, coverage, mutants and gatesim, each on the
+bench run `test=mode` alone. The parts of `make signoff` on a clean checkout
+of 0f8f93c ended with SIGNOFF OPEN on every design, the lock check having nothing to
+compare in a clone: hdma 29 passed, hdma_130
+26 passed, hdma_eco 30 passed and hdma_eco2 30 passed, with all own checks passing
+and every layout byte for byte as in the working build.
 
 ## Building and signing off
 
