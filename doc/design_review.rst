@@ -505,7 +505,7 @@ Releases 1.0 and 1.1, and the 130 MHz grade
 
 The three revisions (runs r07 to r10 and the release records) were read
 against the requirements, without running a flow. The grade's coder patch,
-tried and not landed (run r11), was read by a reviewer who had no part in it.
+tried and not landed (run r11), was read apart from its writing.
 
 .. list-table::
    :header-rows: 1

@@ -91,7 +91,7 @@ Fixes
      - yes
 
 The RTL patch was not landed, so the grade's RTL stays the third revision's,
-file for file. A reviewer who had no part in it read it and found no case in
+file for file. A reading apart from its writing found no case in
 which it changes ``group_data`` or an output, and a property check of the
 patched coder beside the released one (``abc pdr``) proved them equal at 8, 16
 and 32 bins a block, with a control mutant caught. The review also found that

@@ -86,7 +86,7 @@ command that ``make signoff`` runs was run once, with the grade second.
    SIGNOFF OPEN hdma_130 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, levels, faults
    Own checks: all 9 passed on 12_final
 
-The lock check has nothing to compare in a clone, which holds no ``../shared``.
+The lock check has nothing to compare in a clone, which holds no locked files beside it.
 The views of the base and of the grade read back (9 of 9 bad cases caught)
 and compare with flat timing within the limits (5 of 5 cases caught). The
 grade's final DEF equals the working build's byte for byte, and its figures
