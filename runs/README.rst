@@ -166,6 +166,18 @@ corner with 50 ps uncertainty.
      - 30,075 synthesized cells
      - 53.86%
      - `r12_release_1_2.rst <r12_release_1_2.rst>`_
+   * - r13
+     - 1da8b1a
+     - the grade's bench, coverage, mutants and gate simulations at 7.692 ns, and the third revision's at 8.333 ns, with the MODE transfer window from the core period
+     - as r11
+     - as r12
+     - as r12
+     - as r12
+     - as r11
+     - as r12
+     - as r11
+     - as r11
+     - `r13_bench_window.rst <r13_bench_window.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
