@@ -4,8 +4,12 @@
 
 # Check each survivor against its unit as designed, on every revision
 # The 130 MHz grade has no patch of its own, so it relies on the third
-# revision's checks only while its sources equal the third revision's.
-mutant-proofs: eco-source eco2-source mutant-sources
+# revision's checks only while its sources equal the third revision's. The
+# standby revision relies on them for the units that its patch leaves as they
+# are, and has its own check of the register crossings, whose unit it changes.
+STANDBY_PROVED_UNITS := hdma_intake.sv hdma_accumulator.sv hdma_clock_gate.sv hdma_coder.sv hdma_stream_fifo.sv
+mutant-proofs: eco-source eco2-source standby-source mutant-sources
+	@$(OWN_PYTHON) formal/mutants/same_sources.py $(ECO2_SOURCE)/rtl $(STANDBY_SOURCE)/rtl --files $(STANDBY_PROVED_UNITS)
 	@$(OWN_PYTHON) formal/mutants/run_checks.py
 
 # See the grade's sources equal the third revision's, then each bad case fail

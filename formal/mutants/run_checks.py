@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "formal" / "mutants"
 SOURCES = {"base": ROOT / "rtl", "eco": ROOT / "build" / "eco" / "src" / "rtl",
-           "eco2": ROOT / "build" / "eco2" / "src" / "rtl"}
+           "eco2": ROOT / "build" / "eco2" / "src" / "rtl", "standby": ROOT / "build" / "standby" / "src" / "rtl"}
 CELL_MODEL = HERE / "icg_model.v"
 EQUIVALENCE_SCRIPT = ROOT / "tools" / "mutant_equivalence.tcl"
 
@@ -138,6 +138,10 @@ CHECKS = [
                 "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
            Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),
     Check("m15_cfg_ack_sync_eco2", "survivor", "eco2", CROSSING_FILES,
+          [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
+                "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
+           Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),
+    Check("m15_cfg_ack_sync_standby", "survivor", "standby", CROSSING_FILES,
           [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
                 "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
            Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),

@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("proved", help="RTL folder on which the property checks ran")
 parser.add_argument("relying", help="RTL folder of the revision that relies on them")
+parser.add_argument("--files", nargs="+", help="only these files, the units that the checks read")
 args = parser.parse_args()
 
 print(f"Sources: {args.relying} against {args.proved}")
@@ -20,6 +21,14 @@ relying = sorted(name for name in os.listdir(args.relying) if name.endswith((".s
 if not proved:
     print(f"FAIL sources: {args.proved} holds no RTL")
     sys.exit(1)
+
+# Compare only the named units, each of which must be in both folders
+if args.files:
+    missing = [name for name in args.files if name not in proved or name not in relying]
+    if missing:
+        print(f"FAIL sources: {missing[0]} is not in both folders")
+        sys.exit(1)
+    proved = relying = sorted(args.files)
 faults = [f"{name} only in {args.proved}" for name in sorted(set(proved) - set(relying))]
 faults += [f"{name} only in {args.relying}" for name in sorted(set(relying) - set(proved))]
 faults += [f"{name} differs" for name in sorted(set(proved) & set(relying))
