@@ -57,9 +57,20 @@ proc band_of {y} {
     return [expr {min(max($band, 0), $::lane_count - 1)}]
 }
 
+# Stand the root gate under the clk pin, where the settings name one
+# The trunk then starts from the gate's output, and the sinks left on clk
+# ahead of the gate make up the always-on branch, built after the tree.
+if {[info exists root_gate_pattern]} {
+    source flow/cts_standby.tcl
+    standby_place_gate
+}
+
 # Lay the trunk down the channel, one buffer and one tap a band
 # Each trunk buffer drives the next one, its band's tap and its band's SRAM branches.
 set clk_net [[$block findBTerm clk] getNet]
+if {[info exists root_gate]} {
+    set clk_net [[$root_gate findITerm GCLK] getNet]
+}
 set clk_sinks [sinks_of $clk_net]
 set input $clk_net
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -70,6 +81,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     $tap($lane) setDoNotTouch 1
     set input [output_of $trunk($lane)]
     puts [format "Clock: trunk buffer and tap of lane %d at %.1f %.1f" $lane $trunk_x $y]
+}
+if {[info exists root_gate]} {
+    standby_place_first_trunk
 }
 
 # Hand every clk sink to the tap of its band
@@ -135,6 +149,9 @@ if {[info exists reserved_leaves]} {
 } else {
     set leaf_regions [list {} $config_leaf_registers]
 }
+if {[info exists spare_leaves]} {
+    lappend leaf_regions {*}$spare_leaves
+}
 set leaf_index 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -183,6 +200,9 @@ foreach key [lsort [array names config_registers]] {
     }
 }
 puts "Clock: $leaf_index leaves made for the late change's registers"
+if {[info exists root_gate]} {
+    standby_detach_always_on
+}
 global_connect
 detailed_placement
 
@@ -229,6 +249,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
 }
 puts "Clock: trunk and taps stand as placed"
+if {[info exists root_gate]} {
+    standby_check_root
+}
 
 # Read the register mean on global routes
 # The SRAM branches are long wires on upper layers, which the placement
@@ -261,6 +284,11 @@ set arrivals [sink_arrivals clk]
 set register_mean [dict get $arrivals mean]
 puts [format "Clock: clk registers %.3f to %.3f ns, mean %.3f ns, before the SRAM branches" \
     [dict get $arrivals min] [dict get $arrivals max] $register_mean]
+
+# Build the always-on branch ahead of the root gate and balance it
+if {[info exists root_gate]} {
+    standby_build_always_on
+}
 
 # Build one branch a bank from its bank gate to its two SRAM port gates
 # Each branch is a chain of buffers along the logic strip, lengthened until
@@ -465,6 +493,9 @@ detailed_placement
 estimate_on_routes
 report_clock_tree $build/8_cts_clock.rpt
 report_config_leaves $build/8_cts_config_leaves.rpt
+if {[info exists root_gate]} {
+    standby_report_branch $build/8_cts_always_on.rpt
+}
 
 # Repair setup, then hold with the delay cells
 set_dont_use $hold_dont_use
@@ -481,4 +512,8 @@ check_supplies
 estimate_on_routes
 report_clock_tree $build/8_cts_clock_repaired.rpt [list $clock_skew_limit $clock_insertion_limit]
 report_stage_timing 8_cts
+if {[info exists root_gate]} {
+    standby_report_branch $build/8_cts_always_on_repaired.rpt
+    standby_report_enable $build/8_cts_root_enable.rpt
+}
 save_stage 8_cts

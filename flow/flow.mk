@@ -17,8 +17,11 @@ STD_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 FUNC_SDC ?= constraints/hdma_func.sdc
 FLOW_GRADE ?=
 export FLOW_GRADE
+FLOW_REVISION ?=
+export FLOW_REVISION
 FLOW_SDC := $(FUNC_SDC) $(filter-out $(FUNC_SDC),constraints/hdma_func.sdc) constraints/hdma_shift.sdc constraints/hdma_common.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl) \
+    $(if $(FLOW_REVISION),flow/revision_$(FLOW_REVISION).tcl)
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
@@ -29,13 +32,14 @@ FLOW_CASES := $(wildcard tests/cases/flow_*.tcl tests/cases/flow_*.sdc)
 # Stamp the sources of each step by their content
 # A stamp is written again only when a checksum of its sources changes, so a
 # checkout or a save that leaves every file's content as it was reruns nothing.
+# Each make writes its checksum under a name of its own, since checks run side
+# by side stamp the same sources.
 SUMS_DIR := $(FLOW_BUILD)/sums
 
 define source_stamp
 $(SUMS_DIR)/$(1).sum: FORCE
 	@mkdir -p $(SUMS_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.new.$$$$$$$$ && if cmp -s $$@.new.$$$$$$$$ $$@; then rm -f $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 .PHONY: FORCE
@@ -91,7 +95,10 @@ $(eval $(call source_stamp,4_pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_pins.odb $(SUMS_DIR)/4_pdn.sum
 	$(call run_stage,4_pdn,pdn)
 
-$(eval $(call source_stamp,5_global_place,flow/global_place.tcl $(FLOW_COMMON)))
+# A revision laid out afresh may read more scripts at these stages.
+REVISION_PLACE := $(if $(FLOW_REVISION),flow/place_standby.tcl flow/spares.tcl)
+REVISION_CTS := $(if $(FLOW_REVISION),flow/cts_standby.tcl)
+$(eval $(call source_stamp,5_global_place,flow/global_place.tcl $(REVISION_PLACE) $(FLOW_COMMON)))
 $(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_pdn.odb $(SUMS_DIR)/5_global_place.sum
 	$(call run_stage,5_global_place,global_place)
 
@@ -177,7 +184,7 @@ $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
 # Clock tree, routing and the final layout
 FLOW_ROUTE := $(FLOW_COMMON) flow/reports.tcl
 
-$(eval $(call source_stamp,8_cts,flow/cts.tcl $(FLOW_ROUTE)))
+$(eval $(call source_stamp,8_cts,flow/cts.tcl $(REVISION_CTS) $(FLOW_ROUTE)))
 $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb $(SUMS_DIR)/8_cts.sum
 	$(call run_stage,8_cts,cts)
 

@@ -41,11 +41,23 @@ if {$members == 0} {
 puts [format "Placement: %d link port registers held within %.0f um of the east edge, y %.0f to %.0f" \
     $members $east_region_width [expr {$pin_bottom - $east_region_margin}] [expr {$pin_top + $east_region_margin}]]
 
+# Hold the event port registers under their pins on the north edge
+# A revision whose port registers run on a clock of their own names them, and
+# its root gate stands fixed under the clk pin, below their strip.
+if {[info exists north_port_registers]} {
+    source flow/place_standby.tcl
+}
+
 # Spread the cells for timing and wire length
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Give each tied pin a tie cell of its own
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Add the spare cells where the settings ask for them
+if {[info exists spare_groups]} {
+    source flow/spares.tcl
+}
 
 save_stage 5_global_place

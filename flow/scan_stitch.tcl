@@ -84,6 +84,47 @@ proc serpentine {flops strip} {
     return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Put each spare flop right after the nearest flop of its own region
+# Spares go in by name, whatever their position in the strips, and the chains
+# are cut afterwards, so they count in the chains' balance.
+proc place_spares {ordered} {
+    set spares {}
+    set others {}
+    foreach flop $ordered {
+        if {[string match spare_* [$flop getName]]} { lappend spares $flop } else { lappend others $flop }
+    }
+    foreach spare $spares {
+        set pattern ""
+        foreach {region fields} $::spare_groups {
+            if {[string match spare_${region}_flop_* [$spare getName]]} { set pattern [lindex $fields 0] }
+        }
+        if {$pattern eq ""} {
+            utl::error FLW 33 "[$spare getName] belongs to no spare region"
+        }
+        lassign [position $spare] spare_x spare_y
+        set best -1
+        set best_distance inf
+        set index 0
+        foreach flop $others {
+            if {[string match $pattern [$flop getName]]} {
+                lassign [position $flop] x y
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        if {$best < 0} {
+            utl::error FLW 34 "no flop of the same clock matches $pattern for [$spare getName]"
+        }
+        puts [format "Scan: %s follows %s, %.0f um away" [$spare getName] [[lindex $others $best] getName] $best_distance]
+        set others [linsert $others [expr {$best + 1}] $spare]
+    }
+    return $others
+}
+
 # Sort the flops by clock
 set clk_flops {}
 set pclk_flops {}
@@ -113,6 +154,11 @@ if {[llength $pclk_flops] > [lindex $lengths $apb_chain]} {
 # last chain, which starts with the pclk flops, ends near the south edge.
 set strip [expr {[microns [[$block getCoreArea] dy]] / (4 * $scan_chain_count)}]
 set ordered [serpentine $clk_flops $strip]
+set pclk_ordered [serpentine $pclk_flops $strip]
+if {[info exists spare_groups]} {
+    set ordered [place_spares $ordered]
+    set pclk_ordered [place_spares $pclk_ordered]
+}
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -122,7 +168,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set members [lrange $ordered $start [expr {$start + $count - 1}]]
     if {$chain == $apb_chain} {
-        set members [concat [serpentine $pclk_flops $strip] $members]
+        set members [concat $pclk_ordered $members]
     }
     lappend chains $members
     incr start $count

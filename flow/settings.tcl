@@ -200,3 +200,10 @@ set forbidden_gds_layers {134}
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     source flow/grade_$::env(FLOW_GRADE).tcl
 }
+
+# Revision
+# A revision laid out afresh reads its own settings last, from the file that
+# FLOW_REVISION names.
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) ne ""} {
+    source flow/revision_$::env(FLOW_REVISION).tcl
+}

@@ -4,6 +4,7 @@ source scripts/read_layout.tcl
 set check clock
 set skew_limit 0.6
 set insertion_limit 2.7
+set port_window 0.3
 
 if {[catch {
     set def [read_layout $check slow_1p08V_125C]
@@ -22,6 +23,18 @@ if {[catch {
     }
     if {![dict size $sinks]} {
         own_fail $check "no register is clocked by clk"
+    }
+
+    # Take delay cells for buffers where a root gate stands at the port
+    # The standby revision's always-on branch starts with a stem of delay
+    # cells, and no other design has one on its clock.
+    set buffer_cells {^sg13g2_(buf|inv)}
+    set root_gates {}
+    foreach inst [$block getInsts] {
+        if {[string match u_standby_gate* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} { lappend root_gates $inst }
+    }
+    if {[llength $root_gates]} {
+        set buffer_cells {^sg13g2_(buf|inv|dlygate)}
     }
 
     # Trace the clk network from its port through buffers and clock gates
@@ -66,7 +79,7 @@ if {[catch {
             if {[$inst findITerm GCLK] ne "NULL" && [[$term getMTerm] getName] eq "CLK"} {
                 incr gates
                 lappend pending [list [lindex $outputs 0] $buffered]
-            } elseif {[llength $outputs] == 1 && [regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+            } elseif {[llength $outputs] == 1 && [regexp $buffer_cells [[$inst getMaster] getName]]} {
                 incr buffers
                 lappend pending [list [lindex $outputs 0] 1]
             } else {
@@ -129,11 +142,35 @@ if {[catch {
     }
 
     set faults {}
+
     if {$skew > $skew_limit} {
         lappend faults [format "skew %.3f ns over all clk sinks, from %s to %s, is over %.1f ns" $skew $first $last $skew_limit]
     }
     if {$latest > $insertion_limit} {
         lappend faults [format "insertion delay %.3f ns at %s is over %.1f ns" $latest $last $insertion_limit]
+    }
+    # Hold the port registers of the always-on branch to the early side of the mean
+    # Where a root gate stands, the port budgets count from the register mean
+    # and the port registers must arrive within 0.3 ns before it.
+    if {[llength $root_gates]} {
+        set gate_pin [get_pins [[lindex $root_gates 0] getName]/CLK]
+        puts [format "Clock: root gate %s, clock at %.3f ns" [[lindex $root_gates 0] getName] [get_property $gate_pin arrival_max_rise]]
+        set ports 0
+        foreach item $flop_arrivals {
+            lassign $item name arrival
+            if {![regexp {u_intake\.port_|u_frame_ctrl\.port_sync|u_scheduler\.credit_port} $name]} continue
+            incr ports
+            set offset [expr {$arrival - $flop_mean}]
+            puts [format "  port register %-60s %.3f ns, %+.3f ns from the register mean" $name $arrival $offset]
+            if {$offset > 0.0 || $offset < -$port_window} {
+                lappend faults [format "port register %s arrives %+.3f ns from the register mean, outside %.1f ns on its early side" \
+                    $name $offset $port_window]
+            }
+        }
+        if {$ports == 0} {
+            lappend faults "no port register found on the always-on branch"
+        }
+        puts "Clock: $ports port registers checked against the register mean"
     }
     set figure [format "skew %.3f ns over %d clk sinks (limit %.1f), insertion delay %.3f ns (limit %.1f), slow corner without derates" \
         $skew [llength $all_sorted] $skew_limit $latest $insertion_limit]
