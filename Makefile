@@ -4,6 +4,10 @@ include flow/flow.mk
 include scripts/own.mk
 include formal/mutants/mutants.mk
 include scripts/cdc.mk
+include scripts/power_breakdown.mk
+include standby/lockstep/lockstep.mk
+include standby/tb/wake.mk
+include standby/formal/terms.mk
 ifdef ECO_BASE
 include flow/eco.mk
 endif
@@ -38,12 +42,21 @@ model-check:
 	model/run_drain_check.sh
 
 # Every check that a landing must pass
-LANDING_CHECKS := function model-check place check-floorplan loops equivalence early eco-function eco-model-check eco-equivalence \
-    eco2-function eco2-model-check eco2-equivalence cdc-test-expect grade-function grade-model-check grade-place grade-equivalence \
-    mutant-proofs
+# Each step is NAME:THREADS or NAME:THREADS:AFTER. The steps run side by side
+# within the cores, the chain of layouts that the equivalence of each revision
+# needs first, then the sign-off runs of the testbench at SIGNOFF_CORES.
+CHECK_SIGNOFF_CORES := 4
+LANDING_CHECKS := place:4 eco-equivalence:4:place eco2-equivalence:4:eco-equivalence grade-place:4 standby-place:4 \
+    function:4 eco-function:4 eco2-function:4 grade-function:4 standby-function:4 \
+    check-floorplan:1:place loops:1:place equivalence:4:place early:2:place grade-equivalence:4:grade-place \
+    standby-equivalence:4:standby-place model-check:1 eco-model-check:1 eco2-model-check:1 grade-model-check:1 \
+    standby-model-check:1 cdc-test-expect:2 mutant-proofs:2 standby-lockstep:4 standby-lockstep-cases:4 \
+    standby-wake-tests:1 standby-wake-cases:1 standby-term-proofs:1 standby-term-proof-cases:1
 
+# Copy and patch every revision's sources first, since the steps share them
 test:
-	@scripts/run_checks.sh $(LANDING_CHECKS)
+	@$(MAKE) --no-print-directory eco-source eco2-source grade-source standby-source
+	@SIGNOFF_CORES=$(CHECK_SIGNOFF_CORES) scripts/run_checks.sh $(LANDING_CHECKS)
 
 # Small picture of the placed design for runs/ and the README
 PICTURE ?= runs/placed.png
@@ -137,8 +150,20 @@ eco-cases: eco-gds
 eco-signoff: eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-run || status=1; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
+	exit $$status
+
+# The second revision's sign-off run, then its own checks and their bad cases
+.PHONY: eco-run eco-own
+eco-run: eco-gds
+	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG) --check || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+eco-own: eco-gds
+	@status=0; \
 	$(ECO_MAKE) own-checks $(ECO_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco-cases || status=1; \
 	exit $$status
@@ -204,10 +229,19 @@ eco2-checks: eco2-gds
 eco2-signoff: eco2-gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco2-views || status=1; \
+	$(MAKE) --no-print-directory eco2-run || status=1; \
+	$(MAKE) --no-print-directory eco2-own || status=1; \
+	exit $$status
+
+.PHONY: eco2-run eco2-own
+eco2-run: eco2-gds
+	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO2_CONFIG) --check || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(ECO2_MAKE) own-checks $(ECO2_OWN) || status=1; \
 	exit $$status
+
+eco2-own: eco2-gds
+	@$(ECO2_MAKE) own-checks $(ECO2_OWN)
 
 # 130 MHz grade
 # The third revision's sources, with the grade's patches where it has any, laid
@@ -265,20 +299,19 @@ grade-gds: grade-source
 grade-views: grade-gds
 	@$(GRADE_MAKE) views views-cases views-compare views-compare-cases
 
-# The grade's abstract against the base's committed one, then each bad case
-GRADE_ABSTRACT := $(GRADE_FLOW)/views/hdma.lef
+# An abstract against the base's committed one, then each bad case
+# $(call abstract_check,LEF,WORK)
 ABSTRACT_CASES := $(sort $(wildcard tests/cases/abstract_*.sed))
-.PHONY: grade-abstract
-grade-abstract: grade-views
-	@$(OWN_PYTHON) scripts/compare_lef.py $(GRADE_ABSTRACT) views/base/hdma.lef
+define abstract_check
+	@$(OWN_PYTHON) scripts/compare_lef.py $(1) views/base/hdma.lef
 	@[ -n "$(ABSTRACT_CASES)" ] || { echo "Abstract cases: none found in tests/cases"; exit 1; }
 	@missed=""; \
 	for case in $(ABSTRACT_CASES); do \
 	    name=$$(basename $$case .sed); \
-	    work=$(GRADE_FLOW)/views/work/cases/$$name; \
+	    work=$(2)/$$name; \
 	    mkdir -p $$work; \
 	    expected=$$(sed -n 's/^# expect: //p' $$case); \
-	    sed -f $$case $(GRADE_ABSTRACT) > $$work/hdma.lef; \
+	    sed -f $$case $(1) > $$work/hdma.lef; \
 	    $(OWN_PYTHON) scripts/compare_lef.py $$work/hdma.lef views/base/hdma.lef > $$work/compare.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] && [ -n "$$expected" ] && grep -q "^FAIL abstract: .*$$expected" $$work/compare.log; then \
@@ -290,6 +323,13 @@ grade-abstract: grade-views
 	done; \
 	if [ -n "$$missed" ]; then echo "Abstract cases not caught:$$missed"; exit 1; fi; \
 	echo "Abstract cases: all $(words $(ABSTRACT_CASES)) fail as they should"
+endef
+
+# The grade's abstract against the base's
+GRADE_ABSTRACT := $(GRADE_FLOW)/views/hdma.lef
+.PHONY: grade-abstract
+grade-abstract: grade-views
+	$(call abstract_check,$(GRADE_ABSTRACT),$(GRADE_FLOW)/views/work/cases)
 
 grade-views-copy: grade-gds
 	@$(GRADE_MAKE) views-copy VIEWS_COMMITTED=views/hdma_$(GRADE)
@@ -304,9 +344,110 @@ grade-checks: grade-gds
 grade-signoff: grade-gds
 	@status=0; \
 	$(MAKE) --no-print-directory grade-abstract || status=1; \
+	$(MAKE) --no-print-directory grade-run || status=1; \
+	$(MAKE) --no-print-directory grade-own || status=1; \
+	exit $$status
+
+.PHONY: grade-run grade-own
+grade-run: grade-gds
+	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(GRADE_LAYOUT)/12_final.def $(GRADE_CONFIG) --check || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(GRADE_MAKE) own-checks $(GRADE_OWN) || status=1; \
+	exit $$status
+
+grade-own: grade-gds
+	@$(GRADE_MAKE) own-checks $(GRADE_OWN)
+
+# Standby revision
+# The third revision's sources with the standby patches, which stop the core
+# clock at the root while the block rests, laid out afresh at the base's
+# period on the base's die and pins.
+STANDBY_CONFIG := signoff/hdma_standby.toml
+STANDBY_SOURCE := build/standby/src
+STANDBY_PATCHES := $(sort $(wildcard standby/*.patch))
+
+.PHONY: standby-source standby-function standby-model-check
+
+# Copy the third revision's sources and apply the standby patches
+standby-source: $(STANDBY_SOURCE)/design.json
+
+$(eval $(call source_stamp,standby_source,$(STANDBY_PATCHES) design.json scripts/eco_design.py))
+$(STANDBY_SOURCE)/design.json: $(ECO2_SOURCE)/design.json $(SUMS_DIR)/standby_source.sum
+	@rm -rf $(STANDBY_SOURCE)
+	@mkdir -p $(STANDBY_SOURCE)
+	@cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/model $(ECO2_SOURCE)/tb $(STANDBY_SOURCE)/
+	@for patch in $(STANDBY_PATCHES); do \
+	    echo "Standby: applying $$patch to $(STANDBY_SOURCE)"; \
+	    patch -d $(STANDBY_SOURCE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch \
+	        || { rm -rf $(STANDBY_SOURCE); exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(STANDBY_SOURCE) > $@.new && mv $@.new $@
+
+# Testbench, coverage and mutants of the standby revision
+standby-function: standby-source
+	signoff run $(STANDBY_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/standby_function
+
+# Drain bound of the standby revision's model
+standby-model-check: standby-source
+	@BUILD_DIR=$(abspath build/standby/model) $(STANDBY_SOURCE)/model/run_drain_check.sh
+
+# Layout of the standby revision, on the base's die and pins
+STANDBY_FLOW := build/standby/flow
+STANDBY_LAYOUT := $(STANDBY_FLOW)/layout
+STANDBY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(STANDBY_FLOW) RTL_FILES="$(addprefix $(STANDBY_SOURCE)/,$(RTL_FILES))" \
+    FLOW_REVISION=standby EARLY_CONFIG=$(STANDBY_CONFIG)
+
+.PHONY: standby-place standby-equivalence standby-gds
+
+# The standby revision through placement, with its floorplan checks and early sign-off
+standby-place: standby-source
+	@$(STANDBY_MAKE) place check-floorplan early
+
+# The standby revision's placed netlist proved equal to its RTL
+standby-equivalence: standby-source
+	@$(STANDBY_MAKE) equivalence
+
+# The standby revision to GDS
+standby-gds: standby-source
+	@$(STANDBY_MAKE) gds
+
+.PHONY: standby-views standby-abstract standby-views-copy standby-checks standby-signoff
+
+# Hand-off views of the standby revision, read back and compared with its flat timing
+standby-views: standby-gds
+	@$(STANDBY_MAKE) views views-cases views-compare views-compare-cases
+
+# The standby revision's abstract against the base's
+STANDBY_ABSTRACT := $(STANDBY_FLOW)/views/hdma.lef
+standby-abstract: standby-views
+	$(call abstract_check,$(STANDBY_ABSTRACT),$(STANDBY_FLOW)/views/work/cases)
+
+standby-views-copy: standby-gds
+	@$(STANDBY_MAKE) views-copy VIEWS_COMMITTED=views/standby
+
+# Own checks of the standby layout, its idle breakdown and both power targets
+STANDBY_OWN = DESIGN_DEF=$(STANDBY_LAYOUT)/12_final.def DESIGN_NETLIST=$(STANDBY_LAYOUT)/12_final.v \
+    GDS=$(STANDBY_LAYOUT)/12_final.gds IR_REPORT=$(SIGNOFF_BUILD)/hdma_standby/report.json \
+    DESIGN_JSON=$(STANDBY_SOURCE)/design.json OWN_BUILD=build/standby/own
+standby-checks: standby-gds
+	@status=0; \
+	$(STANDBY_MAKE) own-checks $(STANDBY_OWN) || status=1; \
+	$(MAKE) --no-print-directory power-breakdown standby-power standby-power-cases $(STANDBY_OWN) || status=1; \
+	exit $$status
+
+# Whole sign-off of the standby revision, after its views
+standby-signoff: standby-gds
+	@status=0; \
+	$(MAKE) --no-print-directory standby-abstract || status=1; \
+	$(MAKE) --no-print-directory standby-run || status=1; \
+	$(MAKE) --no-print-directory standby-checks || status=1; \
+	exit $$status
+
+.PHONY: standby-run
+standby-run: standby-gds
+	@status=0; \
+	$(OWN_PYTHON) scripts/power_sources.py $(STANDBY_LAYOUT)/12_final.def $(STANDBY_CONFIG) --check || status=1; \
+	signoff run $(STANDBY_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 # Antennas of every revision's GDS with diodes counted layer by layer, the
@@ -327,17 +468,36 @@ antenna: eco2-gds
 	$(MAKE) --no-print-directory own-antenna-cases $(ANTENNA_BASE) || status=1; \
 	exit $$status
 
-# Whole sign-off of every revision: the base's views, its sign-off run, own
-# checks and their bad cases, then the same for the second and third revisions
-# and the 130 MHz grade
-signoff: gds
+# The base's views, sign-off run, and own checks with their bad cases
+.PHONY: base-views base-run base-own
+BASE_OWN = DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS)
+base-views: gds
+	@$(MAKE) --no-print-directory views views-cases views-compare views-compare-cases
+
+base-run: gds
 	@status=0; \
-	$(MAKE) --no-print-directory views views-cases views-compare views-compare-cases || status=1; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG) --check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
-	$(MAKE) --no-print-directory own-cases DESIGN_DEF=$(FINAL_DEF) DESIGN_NETLIST=$(LAYOUT_DIR)/12_final.v GDS=$(FINAL_GDS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
+
+base-own: gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(BASE_OWN) || status=1; \
+	$(MAKE) --no-print-directory own-cases $(BASE_OWN) || status=1; \
+	exit $$status
+
+# Whole sign-off of every design
+# Each design is built to GDS and its views, then its sign-off run and its own
+# checks follow. The layouts and views of the five designs are built side by
+# side, and the sign-off runs go one at a time, in this order whatever their
+# verdicts, while the own checks of the designs already run go beside them.
+SIGNOFF_STEPS := gds:4 grade-gds:4 standby-gds:4 eco-gds:4:gds eco2-gds:4:eco-gds \
+    base-views:4:gds grade-abstract:4:grade-gds standby-abstract:4:standby-gds eco-views:4:eco-gds eco2-views:4:eco2-gds \
+    base-run:$(SIGNOFF_CORES):base-views eco-run:$(SIGNOFF_CORES):~base-run+eco-views \
+    eco2-run:$(SIGNOFF_CORES):~eco-run+eco2-views grade-run:$(SIGNOFF_CORES):~eco2-run+grade-abstract \
+    standby-run:$(SIGNOFF_CORES):~grade-run+standby-abstract \
+    base-own:3:~base-run eco-own:3:~eco-run eco2-own:3:~eco2-run grade-own:3:~grade-run standby-checks:3:~standby-run
+
+signoff:
+	@$(MAKE) --no-print-directory eco-source eco2-source grade-source standby-source
+	@CHECK_LOGS=build/signoff_steps scripts/run_checks.sh $(SIGNOFF_STEPS)
