@@ -6,6 +6,12 @@ SYNTHESIS := gatesyn tools/synth.tcl
 # Layout, with the stage script as the last word
 LAYOUT := laypnr -exit
 
+# Timing of the views' comparison, in the program that writes the timing models
+# Both sides must be timed alike: OpenROAD carries the slew of a pin that the
+# case analysis holds constant into the arcs that the constant disables, which
+# this program leaves out, as the models do.
+VIEW_TIMER := laypnr -exit -no_init -threads 4
+
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE_SCRIPT := tools/eqcheck.tcl
 EQUIVALENCE := tclsh $(EQUIVALENCE_SCRIPT)
