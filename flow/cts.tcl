@@ -428,7 +428,32 @@ if {[info exists sram_branch_last_cells]} {
 # Delay the pclk tree to the clk register mean
 # In scan shift both clocks come from one source in phase, and the APB side's
 # short tree would leave the crossings into clk short of hold at every corner.
-set pclk_stages [expr {int(($register_mean - [dict get [sink_arrivals pclk] mean]) / $clock_stage_delay)}]
+# Where the settings name the clk registers that the APB side trades with,
+# pclk aims at their mean instead.
+proc pclk_partner_mean {} {
+    set arrivals [sink_arrivals clk]
+    if {![info exists ::pclk_partner_registers]} {
+        return [dict get $arrivals mean]
+    }
+    set sum 0.0
+    set count 0
+    foreach item [dict get $arrivals registers] {
+        lassign $item name arrival
+        foreach pattern $::pclk_partner_registers {
+            if {[string match $pattern $name]} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 71 "no clk register matches the pclk partners $::pclk_partner_registers"
+    }
+    return [expr {$sum / $count}]
+}
+set pclk_target [expr {[info exists pclk_partner_registers] ? [pclk_partner_mean] : $register_mean}]
+set pclk_stages [expr {int(($pclk_target - [dict get [sink_arrivals pclk] mean]) / $clock_stage_delay)}]
 set pclk_port [[$block findBTerm pclk] getNet]
 set pclk_root [odb::dbNet_create $block pclk_delayed]
 foreach term [sinks_of $pclk_port] {
@@ -467,7 +492,7 @@ for {set round 0} {$round < $clock_tuning_rounds} {incr round} {
     detailed_placement
     estimate_on_routes
     set pclk_mean [dict get [sink_arrivals pclk] mean]
-    set clk_mean [dict get [sink_arrivals clk] mean]
+    set clk_mean [pclk_partner_mean]
     puts [format "Clock: round %d, %d pclk delay buffers, pclk mean %.3f ns for %.3f" $round $pclk_stages $pclk_mean $clk_mean]
     if {abs($pclk_mean - $clk_mean) < [lindex $pclk_best 1]} {
         set pclk_best [list $pclk_stages [expr {abs($pclk_mean - $clk_mean)}]]

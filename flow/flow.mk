@@ -366,7 +366,7 @@ views-compare: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	for mode in $(VIEW_MODES); do \
 	    for corner in $(VIEW_CORNERS); do \
 	        VIEWS_BUILD=$(VIEWS_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner COMPARE_CORRECTION=on \
-	            $(OPENROAD) -no_splash $(COMPARE_SCRIPT) || status=1; \
+	            $(VIEW_TIMER) -no_splash $(COMPARE_SCRIPT) || status=1; \
 	    done; \
 	done; \
 	exit $$status
@@ -399,7 +399,7 @@ views-compare-cases: $(VIEWS_WORK)/check.done $(COMPARE_SCRIPT)
 	        echo "Case $$case: spoils no timing model or wrapper, or names no expectation"; missed="$$missed $$case"; continue; \
 	    fi; \
 	    VIEWS_BUILD=$$work VIEW_MODE=$$mode VIEW_CORNER=$$corner COMPARE_CORRECTION=$$correction \
-	        $(OPENROAD) -no_splash $(COMPARE_SCRIPT) > $$work/compare.log 2>&1; \
+	        $(VIEW_TIMER) -no_splash $(COMPARE_SCRIPT) > $$work/compare.log 2>&1; \
 	    status=$$?; \
 	    case "$$expected" in \
 	        FAIL*) shown=$$(grep -m1 "^$$expected:" $$work/compare.log); \

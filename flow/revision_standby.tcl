@@ -121,6 +121,13 @@ set spare_leaves {
 # has 0.9 ns at ideal clocks before the lead adds to it, so a lead down to
 # 0.2 ns still leaves it over 1 ns.
 set sram_branch_last_cells {sg13g2_buf_2 sg13g2_buf_8}
+
+# The APB registers trade only with the core registers, which stand on the
+# always-on branch ahead of the gated mean. In scan shift the two clocks come
+# from one source, and a pclk tree delayed to the gated mean left the
+# acknowledges into the APB side 25 ps short of hold at the fast corner
+# (run r15), so pclk aims at the core registers' mean.
+set pclk_partner_registers {u_core_regs.*}
 set clock_skew_margin 0.2
 
 # Repair setup at placement
