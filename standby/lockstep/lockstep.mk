@@ -12,7 +12,7 @@ LOCKSTEP_GENERATE = python3 $(LOCKSTEP_SCRIPT) generate --third $(ECO2_SOURCE) -
     --exclusions $(LOCKSTEP_EXCLUSIONS) --work $(1) $(2)
 
 # Run every test of the bench on the wrapper in $(1), side by side
-LOCKSTEP_RUN = python3 $(LOCKSTEP_SCRIPT) run --work $(1) --jobs $(LOCKSTEP_JOBS) --cpus $(LOCKSTEP_CPUS) \
+LOCKSTEP_RUN = python3 $(LOCKSTEP_SCRIPT) run --work $(1) --jobs $(LOCKSTEP_JOBS) $(if $(LOCKSTEP_CPUS),--cpus $(LOCKSTEP_CPUS)) \
     --simulate "$(call SIMULATE,$(1)/files.f,hdma_tb,1,)" $(2)
 
 .PHONY: standby-lockstep standby-lockstep-cases
