@@ -557,3 +557,170 @@ tried and not landed (run r11), was read apart from its writing.
      - Not landed. The grade closes the coder paths by placement instead
        (the logic strip's density capped), with the RTL unchanged.
      - run r11
+
+
+Release 1.2 and the standby revision's plan
+-------------------------------------------
+
+Release 1.2 (runs r11 and r12) was read against the requirements, without
+running a flow. The plan of the standby revision (specification, Standby
+revision) was then read by reviewers who had no part in it and who had the
+requirements, the whole plan and the released specification. They worked the
+wake sources, resets, scan and budgets through it and found the wake rule
+sound: no register behind the gate changes while its enable is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O
+     - The third revision's bench patch checked the MODE transfer timing
+       against windows typed in ns for 8.333 ns (45.0 to 53.35 ns). At
+       7.692 ns the bench's own stimulus landed the copy at 43.691 ns, as the
+       interface states in cycles, and the check failed, so the grade's bench,
+       gate simulations, coverage and mutants stood pending.
+     - medium
+     - The windows are taken from the core period, at 8.333 ns no wider than
+       before but for 1 ps at the bottom, with nothing else in the patch
+       changed.
+     - run r13: the grade's bench, coverage and both netlists pass at
+       7.692 ns, mutants 23 of 30
+   * - P
+     - ``make test`` ran 19 steps one after another in 58 minutes on a
+       15-core machine, against the 20-minute aim, and a fifth design would
+       add more.
+     - medium
+     - The landing checks run side by side, each at a pinned thread count,
+       as soon as their prerequisites have passed, within the machine's
+       cores. The checksum stamps that parallel steps share are written under
+       names of their own.
+     - ``make test``, ``scripts/run_checks.sh``
+   * - Q
+     - No released layout holds a spare cell, so no later fix can be made in
+       metal alone.
+     - low
+     - The standby layout keeps 302 spare cells in eight groups, with tied
+       inputs, and two spare scan flops in each region, as its plan states.
+     - run r15; integration notes, Spare cells
+   * - S1
+     - The idle estimate left out the always-on branch. On the third
+       revision's 1.710 mW a gated root leaves about 0.56 mW, and a branch of
+       repeaters to sinks up to 2,300 um from the pin adds 0.25 to 0.4 mW, so
+       idle would come to 0.81 to 0.96 mW against the 0.80 mW first planned,
+       and load would rise 2.0 to 3.2% against a 2% cap.
+     - high
+     - The branch is counted, with a shared stem of delay cells: idle about
+       0.7 to 0.8 mW. The targets are idle at most 0.855 mW and load at most
+       3% above the third revision's. The breakdown of the third revision
+       was measured first, and an own check holds both figures.
+     - ``make power-breakdown`` on the third revision (run r14); the
+       standby layout at 0.810 mW idle and 12.862 mW load (run r15),
+       ``make standby-power`` and its bad case
+   * - S2
+     - Moving the core's synchronizers to the free clock and leaving the
+       acknowledges, copy and snapshot behind the gate splits
+       ``hdma_core_regs``. The crossing testbench instantiates that unit with
+       one clock and reads its synchronizer and ``apb_running`` by name, so
+       every seed fails or the bench does not elaborate.
+     - medium
+     - ``hdma_core_regs`` stays whole on the free clock. It gains one output,
+       ``cfg_due``, the compare of ``cfg_req_sync`` with ``cfg_ack``.
+     - crossing testbench on the standby's core registers, 16 seeds
+   * - S3
+     - A "reset being released" or "handshake in flight" term can only be
+       read from an inner synchronizer stage, and a second load there fails
+       the crossings check.
+     - medium
+     - Every term comes from a register or a synchronizer's last stage:
+       ``reset_n``, ``cfg_req_sync`` against ``cfg_ack``, and the activity
+       terms.
+     - patch review (below), crossings check of the standby's sign-off run
+   * - S4
+     - Spare scan flops kept off the chains fail the floorplan check
+       ("scan flops are on no chain"), and full scan is broken.
+     - medium
+     - Spare flops are stitched into the chains beside them, D tied, inside
+       the 1% balance.
+     - run r15: 8 chains of 1,366 to 1,367 flops with the 14 spare flops,
+       floorplan check and own scan check pass
+   * - S5
+     - Two spare flops on a reserved leaf of five make seven, and the tree
+       stage stops on a reserved leaf over five. Behind the gate the core
+       registers' spares could not take the kind of change that region has
+       needed, a synchronizer flop.
+     - medium
+     - Each region's spare flops get a leaf of their own, the core
+       registers' on the always-on branch.
+     - run r15: seven spare leaves of 2 sinks each, the reserved leaves at
+       5 sinks or fewer
+
+The lesser points are in the plan. The gate adds about 0.3 ns of insertion,
+so it stands beside the root buffer. The two branches share only the root, so
+5% OCV counts on every path between them and hold is repaired at the fast
+corner. The own clock check and the tree stage's trunk check follow the gate
+and the delay cells. The lockstep test compares the SRAM pins as well as the
+registers. A spare group stands beside the root gate for a later wake term.
+In scan capture the test-mode reset bypass puts the ``rst_n`` port on the
+enable, which the specification states.
+
+Standby RTL
+-----------
+
+The standby patch (``standby/clock_stop.patch``) was read before any layout
+by a reviewer who had no part in it, with the plan, the specification and the
+interface. Each wake source in the first four cycles after the gate closes
+and after a long rest, each reset alone and both together with the gate
+closed, a frame sync refused during a drain, the zero-fill, the last word of
+a drain, a credit beyond eight, START_CREDITS with credits returning while
+the gate is closed, scan shift and capture, and the enable path's shape were
+worked through, and cases were simulated with both revisions side by side
+(about 89,000 cycles, no register, SRAM pin or port apart). No fault with a
+failing case was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - U1
+     - Four terms are implied by others (``~reset_n`` by the zero-fill, a
+       bank read pending by the A2 valid bit or the coder, ``status_busy``
+       and ``set_done`` by the scheduler's terms). They lengthen the enable's
+       OR tree.
+     - low
+     - Kept, so that each unit's term is complete on its own. Of the 27
+       terms, 15 are caught by a test when removed alone and 2 are proved
+       implied (a bank read pending only under the lane's assertion that no
+       drain starts on a busy compressor). The other 10, all of the drain,
+       are neither: the property check that would decide them gave no answer
+       in 45 minutes.
+     - run r14, Enable terms; ``make standby-term-proofs``
+   * - U2
+     - A comment in the frame controller said that an open frame's state
+       moves on an event. Events never change the frame state.
+     - low
+     - Comment corrected.
+     - ``standby/clock_stop.patch``
+   * - U3
+     - The design assertions of the lanes, FIFOs and scheduler now sample on
+       the gated clock.
+     - low
+     - Nothing that they watch changes while the gate is closed, so nothing
+       is lost.
+     - reasoning only
+   * - U4
+     - The enable ORs about 75 register bits from all four bands, the east
+       edge and the south-east corner into a gate clocked near the root, up
+       to about 2,300 um away.
+     - low
+     - Timed at the tree stage against the gate's early clock.
+     - run r15: setup +1.46 ns, hold +1.53 ns

@@ -111,6 +111,8 @@ placement and clock tree. The second adds the START_CREDITS field of MODE
 layout by a scripted change of 76 cells. The third orders the register
 requests behind the APB reset (specification, Resets against the handshakes)
 and is made from the second's routed layout by a scripted change of 2 flops.
+The 130 MHz grade and the standby revision keep the third revision's
+function on the same outline and pins, each with a layout of its own (below).
 Until the packetizer's owner chooses, you can place any of them. Software
 tells the base from the others by reading MODE back, and the third from the
 second only by its read latency (interface document).
@@ -173,6 +175,100 @@ tell it from the third revision.
      - +0.264, +0.074 ns
    * - Clock skew and insertion delay
      - 0.470, 2.282 ns
+
+Standby revision
+----------------
+
+The standby revision is the third revision's function with ``clk`` stopped
+at the root while the block rests (specification, Standby revision). It takes
+the same place in the chip as the base: its abstract has the base's outline
+and 182 pins, shape for shape (``make standby-abstract``), and its SRAMs and
+grid stand where the base's do. Software cannot tell it from the third
+revision, and nothing at the ports changes. Its views are in
+``views/standby`` and its sign-off configuration is
+``signoff/hdma_standby.toml``.
+
+The root gate ``u_standby_gate`` takes the ``clk`` port directly, under the
+pin, and drives the trunk, whose first buffer stands beside it. The
+always-on registers hang on a branch of their own from the port: a short
+stem, a group by the event pins, and one run of repeaters south along the
+east side to the credit port register and the core registers in the
+south-east corner. The branch is balanced with the gated tree, and the port
+registers arrive 0.07 to 0.18 ns ahead of the register mean, inside the
+0.3 ns that the port budgets allow on the early side.
+
+While ``rst_n`` is held the gate is open, since the zero-fill writes the
+banks during a core reset. It then stays open for the 512 cycles of the
+zero-fill after the reset ends, and first closes 515 cycles after ``rst_n``
+rises. An APB reset alone opens it only for the configuration transfer that
+follows. In scan shift ``scan_en`` opens it like every other gate.
+
+.. list-table:: Figures of the standby revision at 8.333 ns (power at typical)
+   :header-rows: 1
+
+   * - Figure
+     - Standby revision (run r15)
+     - Third revision (run r09)
+   * - Idle standard-cell power
+     - 0.810 mW
+     - 1.710 mW
+   * - Power under the sustained workload
+     - 12.862 mW
+     - 12.625 mW
+   * - Clock skew and insertion delay
+     - 0.461, 2.428 ns
+     - 0.467, 2.215 ns
+   * - Packer pointer, credit and grant, same-word forward loop slack
+     - +2.77, +3.42, +2.04 ns
+     - +3.09, +3.75, +2.15 ns
+
+Spare cells
+~~~~~~~~~~~
+
+The standby layout holds 302 spare cells, about 1% of the synthesized
+cells, so that a later fix can be made in metal alone. Each group holds six
+``sg13g2_inv_2`` and six ``sg13g2_buf_2`` and four each of ``nand2``,
+``nor2``, ``and2``, ``or2``, ``xor2`` and ``mux2``, with every input tied low
+through a tie cell of the group's own. The groups stand at the centre of
+their region's cells: the four lanes, the scheduler, the core registers and
+the APB registers, and one beside the root gate for a later wake term.
+
+Each region but the root also holds two spare scan flops (``sg13g2_sdfrbpq_1``,
+D tied low, reset tied off) on a leaf of their own, so that the region's
+reserved leaf keeps its free sinks. The spare flops of the lanes and the
+scheduler hang behind the root gate, those of the core registers on the
+always-on branch, since the change that region has needed is a
+synchronizer flop, and those of the APB registers on ``pclk``. Each is
+stitched into the scan chain right after the nearest flop of its region, and
+the chains stay within one flop of each other.
+
+.. list-table:: Spare groups of the standby revision
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Spare flops' leaf
+     - Clock
+   * - Lanes 0 to 3
+     - ``spare_lane0_*`` to ``spare_lane3_*``
+     - ``reserved_leaf_spare_lane0_18`` to ``_lane3_21``
+     - behind the root gate
+   * - Scheduler
+     - ``spare_scheduler_*``
+     - ``reserved_leaf_spare_scheduler_22``
+     - behind the root gate
+   * - Core registers
+     - ``spare_core_registers_*``
+     - ``reserved_leaf_spare_core_registers_17``
+     - always-on branch
+   * - APB registers
+     - ``spare_apb_registers_*``
+     - ``reserved_leaf_spare_apb_registers_16``
+     - ``pclk``
+   * - Root gate
+     - ``spare_root_*``
+     - none
+     -
 
 Free clock sinks for later changes
 ----------------------------------
@@ -453,154 +549,111 @@ slack of every port and prints the clock-to-output delay of every output on
 both sides, so that a clock-to-output arc that lacks or doubles the derate
 shows on each output.
 
-On every revision all 180 ports were compared in each mode at each corner.
-The largest differences, model minus flat, were as follows (``make
-views-compare`` on the base layout and on the second and third revisions'
-layouts).
+On every design all 180 ports were compared in each mode at each corner,
+and both modes gave the same figures. The largest differences, model minus
+flat, were as follows (``make views-compare`` on each design's final layout,
+with the flat netlist timed in the program that writes the models).
 
 .. list-table:: Largest differences of the models from flat timing, in ps
    :header-rows: 1
 
-   * - Revision
-     - Mode
+   * - Design
      - Corner
      - Output slack
      - Input setup
      - Input hold
    * - base
-     - functional
-     - slow
-     - -2
-     - -1
-     - -36
-   * - base
-     - functional
-     - typ
-     - -2
-     - -2
-     - -21
-   * - base
-     - functional
-     - fast
-     - -1
-     - -1
-     - -15
-   * - base
-     - scan shift
-     - slow
-     - -2
-     - -1
-     - -36
-   * - base
-     - scan shift
-     - typ
-     - -2
-     - -2
-     - -21
-   * - base
-     - scan shift
-     - fast
-     - -1
-     - -1
-     - -15
-   * - second
-     - functional
      - slow
      - -3
      - -1
-     - -36
-   * - second
-     - functional
+     - 0
+   * - base
      - typ
      - -2
      - -1
-     - -21
-   * - second
-     - functional
+     - 0
+   * - base
      - fast
      - -1
      - -1
-     - -15
+     - 0
    * - second
-     - scan shift
      - slow
      - -3
      - -1
-     - -36
+     - 0
    * - second
-     - scan shift
      - typ
      - -2
      - -1
-     - -21
+     - 0
    * - second
-     - scan shift
      - fast
      - -1
      - -1
-     - -15
+     - 0
    * - third
-     - functional
      - slow
      - -3
      - -1
-     - -36
+     - 0
    * - third
-     - functional
      - typ
      - -2
      - -1
-     - -21
+     - 0
    * - third
-     - functional
      - fast
      - -1
      - -1
-     - -15
-   * - third
-     - scan shift
+     - 0
+   * - 130 MHz grade
      - slow
      - -3
-     - -1
-     - -36
-   * - third
-     - scan shift
+     - -3
+     - 0
+   * - 130 MHz grade
      - typ
      - -2
-     - -1
-     - -21
-   * - third
-     - scan shift
+     - -4
+     - 0
+   * - 130 MHz grade
      - fast
      - -1
+     - -3
+     - 0
+   * - standby
+     - slow
+     - -5
+     - -2
+     - 0
+   * - standby
+     - typ
+     - -2
+     - -2
+     - 0
+   * - standby
+     - fast
      - -1
-     - -15
+     - -2
+     - 0
 
-The outputs and input setup agree within 3 ps in every case. Input hold is
-pessimistic in the models by up to 36 ps, the largest being ``apb_write`` at
-the slow corner in both modes and every revision (up to 9 ps on
-``apb_wdata[4:0]``, 2 ps or less elsewhere).
-
-The 36 ps come from one gate. ``apb_write`` reaches the enable multiplexer of
-MODE bit 0 (an ``sg13g2_a22oi_1``) on two inputs, directly and through an
-inverter, and the layout tool that writes the models gives such a gate a
-shorter early delay when both inputs switch together (30.6 ps at the slow
-corner, with a faster output slew). The comparison's flat timer gives no such
-credit. The model therefore equals the layout tool's own flat timing of the
-block within 0.1 ps, and written without the credit it agrees with the
-comparison's flat timing within 2 ps on every port. The offset stays between
-35.3 and 36.0 ps over input slews of 0 to 2.5 ns on ``apb_write`` and 0 to
-1.26 ns on ``pclk`` at the slow corner, since the port is buffered before the
-two inputs part, so at the chip it stays on the pessimistic side. These
-figures come from a separate timing session on the base layout's views, not
-from a make target. ``apb_wdata[1:0]`` enter the same gate and carry 7 ps of
-the faster slew.
+Every model agrees with flat timing within 5 ps, on the pessimistic side.
+Timed in OpenROAD instead, the flat netlist read up to 36 ps more hold on
+``apb_write`` of every revision, and 9 to 14 ps more recovery on ``rst_n`` and
+``presetn`` of the standby revision in the shift mode. Both come from the
+timer, not the models: ``apb_write`` reaches the enable multiplexer of MODE bit
+0 (an ``sg13g2_a22oi_1``) on two inputs, directly and through an inverter,
+which the models' timer credits with a shorter early delay when both switch
+together, and in the standby layout the inverted ``test_mode`` drives the
+select of both reset bypass multiplexers, whose slew OpenROAD carries into the
+arcs that the constant select disables. A chip that is timed flat in
+OpenROAD will see these margins.
 
 The comparison fails where a model is more than 5 ps optimistic on any port
 and check, since an optimistic model hides a miss at the chip, or more than
-50 ps pessimistic, the hold uncertainty that the chip already holds. The
-clean models reach 1 ps and 36 ps. ``make views-compare-cases`` shows the
-comparison failing on three spoiled models and two wrappers without the
+50 ps pessimistic, the hold uncertainty that the chip already holds.
+``make views-compare-cases`` shows the comparison failing on three spoiled models and two wrappers without the
 derate correction (``tests/cases/compare_views_*.sed``).
 
 The abstract was not placed or routed at a level above, and the SPEF and SDC

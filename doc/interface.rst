@@ -20,6 +20,10 @@ MODE reaches the core one ``clk`` cycle later when no transfer is under way, or
 up to one ``pclk`` cycle and one ``clk`` cycle later when the write waits for a
 transfer. Passages of the third revision are marked as such.
 
+The 130 MHz grade and the standby revision behave at every port exactly as
+the third revision, cycle for cycle. The standby revision stops its core
+clock while the block rests, which no port shows.
+
 Ports
 -----
 

@@ -27,6 +27,11 @@ cycle longer, and a write that waits for a transfer up to one ``pclk`` cycle
 and one ``clk`` cycle longer. Everything said of the second revision holds for
 the third unless a passage says otherwise.
 
+Two more designs keep the third revision's function and are laid out
+afresh on the base's die and pins: the 130 MHz grade, at a core period of
+7.692 ns, and the standby revision, which stops ``clk`` at the root of the
+tree while the block rests.
+
 The text describes all three revisions, and the passages that belong to a
 later revision alone are marked as such.
 
@@ -954,6 +959,95 @@ the other long path (+0.20 ns in run r11). It needs the lane's block slots
 beside the coder, so the grade's floorplan caps the density of the logic strip
 under the SRAMs, except for a row along the SRAM pins that holds the read
 registers.
+
+Standby revision
+~~~~~~~~~~~~~~~~
+
+The standby revision is the third revision's function with ``clk`` stopped at
+the root of the tree while the block rests, laid out afresh at 8.333 ns on the
+base's die and pins. Every port trace is cycle-identical to the third
+revision's, so everything said of the third revision holds for it, and only
+the power at rest differs.
+
+One clock gate, ``u_standby_gate``, stands beside the root of the tree at the
+``clk`` pin, with its test enable on ``scan_en`` as for every other gate. Its
+output, ``core_clk``, clocks every ``clk`` register of the block except the
+always-on part, which stays on ``clk``:
+
+.. list-table:: Always-on registers
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Why
+   * - ``u_laneN.u_intake.port_valid``, ``port_zone``, ``port_bin``
+     - 44
+     - Event port registers. An event can come in any cycle.
+   * - ``u_frame_ctrl.port_sync``
+     - 1
+     - Frame-sync port register.
+   * - ``u_scheduler.credit_port``
+     - 1
+     - Credit port register.
+   * - ``u_core_reset.release_stage``
+     - 2
+     - The core reset synchronizer. A synchronizer never sits behind the gate.
+   * - ``u_core_regs`` (all)
+     - 100
+     - The core side of the register crossings: its synchronizers,
+       acknowledges, configuration copy and snapshot. The unit stays whole.
+
+The gate is open in every cycle at whose closing edge a register behind it
+would change in the third revision. Its enable, ``standby_enable``, is the OR
+of the terms below, each taken from a register or from the last stage of a
+synchronizer. No port reaches it in functional mode.
+
+.. list-table:: Terms of the standby enable
+   :header-rows: 1
+
+   * - Term
+     - Opens the gate for
+   * - ``~reset_n``
+     - A held core reset. While ``rst_n`` is low the zero-fill writes every
+       bank, so the gate stays open.
+   * - ``cfg_due`` (``cfg_req_sync`` differs from ``cfg_ack``)
+     - A configuration transfer, whose STATUS clear bits reach the frame
+       controller and the scheduler in that cycle.
+   * - each lane: ``port_valid``, ``transport_valid``, the A1 to A3 valid
+       bits, the coder busy, a FIFO not empty, ``xfer_valid``, a bank read
+       pending
+     - An event on its way to the SRAM, a drain being coded and a stream
+       being sent.
+   * - frame controller: ``port_sync``, ``handle_sync``, zero-fill
+       (``~status_ready``), the drain start delay, ``drain_start``,
+       ``status_busy``
+     - A frame sync, the zero-fill after reset, and a swap until its drain
+       has started.
+   * - scheduler: ``credit_port``, a prefetch head valid, ``xfer_credit``,
+       ``link_valid``, ``set_done``
+     - A returned credit, a packet being granted and sent, and the end of a
+       drain.
+
+A port register that captures at the end of cycle ``c`` opens the gate for
+the edge that ends cycle ``c + 1``, which is where the first stage behind it
+takes the value in every revision. An open frame without events is at rest,
+since its state moves only on a frame sync. Some terms are implied by others
+(``~reset_n`` by the zero-fill, a bank read pending by the A2 valid bit or the
+coder, ``status_busy`` and ``set_done`` by the scheduler's terms). They stay in
+so that each unit's term is complete on its own.
+
+The gate first closes 515 cycles after ``rst_n`` rises (two synchronizer
+cycles and the 512-cycle zero-fill), 5 cycles after the last event of a frame
+without a drain, and in the cycle after a drain's ``set_done``. Reads of
+STATUS and the counters use the snapshot handshake, which is always-on, and
+leave the gate closed. In scan capture with ``test_mode`` set, ``reset_n``
+follows the ``rst_n`` port, which then reaches the enable directly.
+
+At rest the idle standard-cell power must be at most 0.855 mW, half the third
+revision's 1.710 mW (run r09), and the power under the sustained workload at
+most 3% above the third revision's 12.625 mW, both at the typical corner with
+extracted parasitics and the bench's windows. The other targets are those of
+the third revision.
 
 Clocking
 --------

@@ -178,6 +178,30 @@ corner with 50 ps uncertainty.
      - as r11
      - as r11
      - `r13_bench_window.rst <r13_bench_window.rst>`_
+   * - r14
+     - 2725b1a
+     - standby RTL: the third revision's idle breakdown, the patch, its lockstep, wake and mutant checks
+     - not run (RTL)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,919 registers, 148 always-on
+     - not placed
+     - `r14_standby_trial.rst <r14_standby_trial.rst>`_
+   * - r15
+     - 7f4fce9
+     - standby layout to GDS, own checks, views, sign-off slack
+     - +0.48
+     - +0.822
+     - 0.00
+     - +0.09 / +0.032
+     - 1 track after the last repair, 0 after detailed routing
+     - 0 at the router
+     - 30,196 synthesized cells
+     - 54.23%
+     - `r15_standby_layout.rst <r15_standby_layout.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
