@@ -202,6 +202,18 @@ corner with 50 ps uncertainty.
      - 30,196 synthesized cells
      - 54.23%
      - `r15_standby_layout.rst <r15_standby_layout.rst>`_
+   * - r16
+     - 7f4fce9
+     - the standby's whole sign-off run, and make test side by side in a clean clone
+     - +0.48
+     - +0.822
+     - 0.00
+     - +0.09 / +0.032
+     - as r15
+     - 0 DRC markers at sign-off, LVS clean
+     - 30,188 synthesized cells
+     - 54.23%
+     - `r16_standby_signoff.rst <r16_standby_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
@@ -210,6 +222,8 @@ last written from the final layout of r05 by
 and its rows of the second revision (``hdma_eco``) from the layout of r06 by
 the same command on ``signoff/hdma_eco.toml``, with ``frozen`` added, and those
 of the third revision (``hdma_eco2``) from the layout of r09 by the same
-command on ``signoff/hdma_eco2.toml``, and those of the 130 MHz grade
+command on ``signoff/hdma_eco2.toml``, those of the 130 MHz grade
 (``hdma_130``) from the layout of r11 by the same command on
-``signoff/hdma_130.toml``.
+``signoff/hdma_130.toml``, and those of the standby revision
+(``hdma_standby``) from the layout of r15 by the same command on
+``signoff/hdma_standby.toml``.
