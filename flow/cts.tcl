@@ -214,6 +214,50 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tap_cell \
     -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 estimate_parasitics -placement
 
+# Buffer the small gates whose flops lie far from them
+# The tree builder puts no buffer below a gate of a few sinks, and a gate cell
+# drives a long wire slowly. Where the settings give a span, a gate of a few
+# flops whose farthest one lies further away drives them through a buffer
+# among them. Gates that drive gates or SRAM pins keep their own branches.
+if {[info exists gate_buffer_span]} {
+    set spanned 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set sinks [sinks_of [$output getNet]]
+        if {[llength $sinks] == 0 || [llength $sinks] > $clock_leaf_size} continue
+        lassign [$inst getLocation] gate_x gate_y
+        set farthest 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        set buffered 0
+        foreach term $sinks {
+            set sink [$term getInst]
+            if {[[$sink getMaster] getName] in $clock_buffers || [$sink findITerm GCLK] ne "NULL"
+                || [[$sink getMaster] isBlock]} { set buffered 1 }
+            lassign [$sink getLocation] x y
+            set farthest [expr {max($farthest, [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]])}]
+            set sum_x [expr {$sum_x + [microns $x]}]
+            set sum_y [expr {$sum_y + [microns $y]}]
+        }
+        if {$buffered || $farthest <= $gate_buffer_span} continue
+        set name gate_buffer_$spanned
+        set buffer [add_buffer $name $config_leaf_cell [$output getNet] \
+            [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+        foreach term $sinks {
+            $term disconnect
+            $term connect [output_of $buffer]
+        }
+        puts [format "Clock: %s drives %d sinks of %s, the farthest %.0f um from it" \
+            $name [llength $sinks] [$inst getName] $farthest]
+        incr spanned
+    }
+    puts "Clock: $spanned small gates buffered among their sinks"
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Check that the trunk stands as placed
 # The tree may add buffers above a tap to balance the bands, and one at the
 # port, but every tap must still hang on its own trunk buffer.

@@ -147,3 +147,9 @@ set place_setup_repair 1
 set strip_width 950.0
 set strip_pin_depth 40.0
 set strip_max_density 25
+
+# A register-level gate of five flops drove them over 170 um of wire with no
+# buffer below it, and the clock slew reached 168 ps at the typical corner
+# against 150 ps (run r16), so a small gate whose farthest sink lies over
+# 100 um away drives its sinks through a buffer among them.
+set gate_buffer_span 100.0
