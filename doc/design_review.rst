@@ -599,7 +599,7 @@ sound: no register behind the gate changes while its enable is low.
        as soon as their prerequisites have passed, within the machine's
        cores. The checksum stamps that parallel steps share are written under
        names of their own.
-     - ``make test``, ``scripts/run_checks.sh``
+     - run r16: ``make test`` in a clean clone, 29 steps in 30 minutes
    * - Q
      - No released layout holds a spare cell, so no later fix can be made in
        metal alone.
@@ -619,7 +619,7 @@ sound: no register behind the gate changes while its enable is low.
        3% above the third revision's. The breakdown of the third revision
        was measured first, and an own check holds both figures.
      - ``make power-breakdown`` on the third revision (run r14); the
-       standby layout at 0.810 mW idle and 12.862 mW load (run r15),
+       standby layout at 0.810 mW idle and 12.941 mW load (run r16),
        ``make standby-power`` and its bad case
    * - S2
      - Moving the core's synchronizers to the free clock and leaving the
@@ -723,4 +723,4 @@ failing case was found.
        to about 2,300 um away.
      - low
      - Timed at the tree stage against the gate's early clock.
-     - run r15: setup +1.46 ns, hold +1.53 ns
+     - run r16: setup +1.22 ns, hold +1.52 ns

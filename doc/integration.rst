@@ -207,19 +207,19 @@ follows. In scan shift ``scan_en`` opens it like every other gate.
    :header-rows: 1
 
    * - Figure
-     - Standby revision (run r15)
+     - Standby revision (run r16)
      - Third revision (run r09)
    * - Idle standard-cell power
      - 0.810 mW
      - 1.710 mW
    * - Power under the sustained workload
-     - 12.862 mW
+     - 12.941 mW
      - 12.625 mW
    * - Clock skew and insertion delay
-     - 0.461, 2.428 ns
+     - 0.418, 2.444 ns
      - 0.467, 2.215 ns
    * - Packer pointer, credit and grant, same-word forward loop slack
-     - +2.77, +3.42, +2.04 ns
+     - +2.85, +3.37, +2.23 ns
      - +3.09, +3.75, +2.15 ns
 
 Spare cells

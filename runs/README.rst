@@ -203,16 +203,16 @@ corner with 50 ps uncertainty.
      - 54.23%
      - `r15_standby_layout.rst <r15_standby_layout.rst>`_
    * - r16
-     - 7f4fce9
-     - the standby's whole sign-off run, and make test side by side in a clean clone
+     - f7e77d8
+     - the standby's sign-off runs, the clock slew fix, and make test side by side in a clean clone
      - +0.48
-     - +0.822
+     - +0.780
      - 0.00
-     - +0.09 / +0.032
+     - +0.09 / +0.022
      - as r15
      - 0 DRC markers at sign-off, LVS clean
      - 30,188 synthesized cells
-     - 54.23%
+     - 54.11%
      - `r16_standby_signoff.rst <r16_standby_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
@@ -225,5 +225,5 @@ of the third revision (``hdma_eco2``) from the layout of r09 by the same
 command on ``signoff/hdma_eco2.toml``, those of the 130 MHz grade
 (``hdma_130``) from the layout of r11 by the same command on
 ``signoff/hdma_130.toml``, and those of the standby revision
-(``hdma_standby``) from the layout of r15 by the same command on
+(``hdma_standby``) from the final layout of r16 by the same command on
 ``signoff/hdma_standby.toml``.

@@ -86,16 +86,16 @@ hdma_standby,bench_idle_end_ns,127714
 hdma_standby,bench_idle_start_ns,111046
 hdma_standby,bench_load_end_ns,92494.9
 hdma_standby,bench_load_start_ns,5688
-hdma_standby,cell_area_um2,1.0167e+06
+hdma_standby,cell_area_um2,1.01165e+06
 hdma_standby,core_area_um2,4.097e+06
 hdma_standby,die_area_um2,4.18706e+06
 hdma_standby,excepted_endpoints,96
 hdma_standby,exceptions,8
-hdma_standby,hold_slack_ns,0.032197
+hdma_standby,hold_slack_ns,0.021802
 hdma_standby,max_delays_ns,8.333
 hdma_standby,period_ns,8.333
-hdma_standby,power_mw,16.799
-hdma_standby,setup_slack_ns,0.821705
+hdma_standby,power_mw,16.8528
+hdma_standby,setup_slack_ns,0.780032
 hdma_standby,synth_cells,30188
 hdma_standby,timed_endpoints,71384
-hdma_standby,wire_length_um,3.12819e+06
+hdma_standby,wire_length_um,3.12813e+06
