@@ -599,7 +599,7 @@ sound: no register behind the gate changes while its enable is low.
        as soon as their prerequisites have passed, within the machine's
        cores. The checksum stamps that parallel steps share are written under
        names of their own.
-     - run r16: ``make test`` in a clean clone, 29 steps in 30 minutes
+     - run r16: ``make test`` in a clean clone, 29 steps in 28 minutes
    * - Q
      - No released layout holds a spare cell, so no later fix can be made in
        metal alone.

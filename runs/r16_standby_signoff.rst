@@ -138,5 +138,8 @@ minutes:
    Checks took 1814 s
    29 passed, 0 failed
 
+A third clean clone, of fed48e3, with nothing else running, passed all 29
+steps in 1,664 s (28 minutes; 27 min 51 s for the whole of ``.ci/run``).
+
 The longest steps were the five designs' mutant checks (12 to 16 minutes
 each at 4 threads) and the property checks of the survivors (17 minutes).
