@@ -16,6 +16,11 @@ SIGNOFF_CONFIG := signoff/hdma.toml
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_CORES ?= 8
 
+# Levels whose sign-off run also holds the release bars, for example
+# make signoff RELEASE="hdma_130 hdma_standby"
+RELEASE ?=
+release_option = $(if $(filter $(1),$(RELEASE)),--release)
+
 .PHONY: all test function model-check picture signoff power-sources antenna
 .PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-cases eco-signoff
 .PHONY: eco2-source eco2-function eco2-model-check eco2-gds eco2-equivalence eco2-views eco2-views-copy eco2-checks eco2-signoff
@@ -159,7 +164,7 @@ eco-signoff: eco-gds
 eco-run: eco-gds
 	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG) --check || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(call release_option,hdma_eco) || status=1; \
 	exit $$status
 
 eco-own: eco-gds
@@ -237,7 +242,7 @@ eco2-signoff: eco2-gds
 eco2-run: eco2-gds
 	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO2_CONFIG) --check || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(call release_option,hdma_eco2) || status=1; \
 	exit $$status
 
 eco2-own: eco2-gds
@@ -352,7 +357,7 @@ grade-signoff: grade-gds
 grade-run: grade-gds
 	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(GRADE_LAYOUT)/12_final.def $(GRADE_CONFIG) --check || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(call release_option,hdma_130) || status=1; \
 	exit $$status
 
 grade-own: grade-gds
@@ -447,7 +452,7 @@ standby-signoff: standby-gds
 standby-run: standby-gds
 	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(STANDBY_LAYOUT)/12_final.def $(STANDBY_CONFIG) --check || status=1; \
-	signoff run $(STANDBY_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(STANDBY_CONFIG) -j $(SIGNOFF_CORES) $(call release_option,hdma_standby) || status=1; \
 	exit $$status
 
 # Antennas of every revision's GDS with diodes counted layer by layer, the
@@ -477,7 +482,7 @@ base-views: gds
 base-run: gds
 	@status=0; \
 	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG) --check || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(call release_option,hdma) || status=1; \
 	exit $$status
 
 base-own: gds
@@ -489,14 +494,15 @@ base-own: gds
 # Whole sign-off of every design
 # Each design is built to GDS and its views, then its sign-off run and its own
 # checks follow. The layouts and views of the five designs are built side by
-# side, and the sign-off runs go one at a time, in this order whatever their
-# verdicts, while the own checks of the designs already run go beside them.
-SIGNOFF_STEPS := gds:4 grade-gds:4 standby-gds:4 eco-gds:4:gds eco2-gds:4:eco-gds \
-    base-views:4:gds grade-abstract:4:grade-gds standby-abstract:4:standby-gds eco-views:4:eco-gds eco2-views:4:eco2-gds \
-    base-run:$(SIGNOFF_CORES):base-views eco-run:$(SIGNOFF_CORES):~base-run+eco-views \
-    eco2-run:$(SIGNOFF_CORES):~eco-run+eco2-views grade-run:$(SIGNOFF_CORES):~eco2-run+grade-abstract \
-    standby-run:$(SIGNOFF_CORES):~grade-run+standby-abstract \
-    base-own:3:~base-run eco-own:3:~eco-run eco2-own:3:~eco2-run grade-own:3:~grade-run standby-checks:3:~standby-run
+# side, and the sign-off runs go one at a time, newest design first and in this
+# order whatever their verdicts, while the own checks of the designs already
+# run go beside them.
+SIGNOFF_STEPS := standby-gds:4 grade-gds:4 gds:4 eco-gds:4:gds eco2-gds:4:eco-gds \
+    standby-abstract:4:standby-gds grade-abstract:4:grade-gds base-views:4:gds eco-views:4:eco-gds eco2-views:4:eco2-gds \
+    standby-run:$(SIGNOFF_CORES):standby-abstract grade-run:$(SIGNOFF_CORES):~standby-run+grade-abstract \
+    base-run:$(SIGNOFF_CORES):~grade-run+base-views eco-run:$(SIGNOFF_CORES):~base-run+eco-views \
+    eco2-run:$(SIGNOFF_CORES):~eco-run+eco2-views \
+    standby-checks:3:~standby-run grade-own:3:~grade-run base-own:3:~base-run eco-own:3:~eco-run eco2-own:3:~eco2-run
 
 signoff:
 	@$(MAKE) --no-print-directory eco-source eco2-source grade-source standby-source
