@@ -437,6 +437,7 @@ STANDBY_OWN = DESIGN_DEF=$(STANDBY_LAYOUT)/12_final.def DESIGN_NETLIST=$(STANDBY
 standby-checks: standby-gds
 	@status=0; \
 	$(STANDBY_MAKE) own-checks $(STANDBY_OWN) || status=1; \
+	$(STANDBY_MAKE) own-cases $(STANDBY_OWN) OWN_CASES="$(sort $(wildcard tests/cases/own_*))" || status=1; \
 	$(MAKE) --no-print-directory power-breakdown standby-power standby-power-cases $(STANDBY_OWN) || status=1; \
 	exit $$status
 

@@ -10,7 +10,8 @@ SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 OWN_WORK = $(OWN_BUILD)/$(DESIGN_STAGE)
 OWN_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OWN_CASES := $(sort $(wildcard tests/cases/own_*))
+# A case named own_clock_standby_* edits the standby's always-on branch, so it runs on that layout alone
+OWN_CASES ?= $(filter-out tests/cases/own_clock_standby_%,$(sort $(wildcard tests/cases/own_*)))
 OWN_CHECKS := scan xcheck clock utilization power gating loops topmetal2 ir-share
 # Sign-off's report of the same layout, and the block's share of the 3% IR limit
 # (the chip's grid between its bumps and the block's pins takes the other 2%)
