@@ -214,6 +214,18 @@ corner with 50 ps uncertainty.
      - 30,188 synthesized cells
      - 54.11%
      - `r16_standby_signoff.rst <r16_standby_signoff.rst>`_
+   * - r17
+     - f4201ec
+     - release 1.3: make signoff of the five designs from a clean checkout, the release runs of the grade and the standby
+     - as r11 and r16
+     - +0.780 (standby), +0.264 (grade)
+     - 0.00
+     - as r11 and r16 / +0.022 (standby), +0.074 (grade)
+     - as r11 and r16
+     - 0 DRC markers at sign-off (590 rules in the release runs, 862 in the DRC runs without the release bars), LVS clean
+     - as r11 and r16
+     - as r11 and r16
+     - `r17_release_1_3.rst <r17_release_1_3.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was

@@ -47,15 +47,19 @@ What stays open, with its figure:
   no output; the standby's own wake tests catch them (run r14).
 - Ten terms of the standby enable, all of the drain, are neither caught by
   a test when removed alone nor proved implied (run r14).
-- The standby revision's sign-off run gave SIGNOFF OPEN hdma_standby, 30
-  passed, open: mutants (run r16).
+- A release allows no open item, so the release runs of the grade and of
+  the standby revision give SIGNOFF FAIL on the mutant check alone (run
+  r17).
 
 The figures come from the runs named in the columns, in `runs/`, on the
 layouts that the last commit builds. Release 1.1 (the three revisions) is
-commit 48db585 (run r10), and release 1.2 (adding the grade) is commit
-0f8f93c (run r12). The standby revision is not released yet: its release run
-and `make signoff` of all five designs from a clean checkout have not been
-run.
+commit 48db585 (run r10), release 1.2 (adding the grade) is commit 0f8f93c
+(run r12), and release 1.3 (adding the standby revision) is commit f4201ec
+(run r17). On release 1.3, `make signoff` from a clean checkout gave SIGNOFF
+OPEN for the base, the second and the third revision, open: mutants, and the
+release runs (`signoff run --release`) of the grade and the standby revision
+gave SIGNOFF FAIL, failed: mutants; every other check passed. The grade had
+no whole run without the release bars on that commit.
 
 ## Building and signing off
 
@@ -69,7 +73,7 @@ databases.
 |---|---|
 | `make test` | the checks that every landing passes, side by side within the machine's cores: each design's bench, coverage and mutants, the models' drain checks, the flow through placement with its floorplan check, early sign-off and equivalence, the register crossing test, the mutant property checks, and the standby revision's lockstep test, wake tests and enable proofs |
 | `make gds`, `make eco-gds`, `make eco2-gds`, `make grade-gds`, `make standby-gds` | each design's layout to GDS, in `build/flow`, `build/eco`, `build/eco2`, `build/grade` and `build/standby` |
-| `make signoff` | every design: its layout and views, their read-back and comparison, the whole sign-off run (one at a time), and the own checks with their bad cases |
+| `make signoff` | every design: its layout and views, their read-back and comparison, the whole sign-off run (one at a time), and the own checks with their bad cases; `RELEASE="hdma_130 hdma_standby"` adds the release bars to the runs of the levels it names |
 | `make grade-signoff`, `make standby-signoff` | the same for one design alone |
 
 ## Documents
