@@ -28,7 +28,9 @@ passed:
 
 The checks write about 7 GB. ``.ci/run`` now prints the space left in
 ``build/`` and stops at once with a plain message under 12 GB (7526065); the
-same test with a bar of 1,000 GB stopped as it should.
+same test with a bar of 1,000 GB stopped as it should. A clean clone of
+28f1f36, the record of this run, passed 29 of 29 in 1,710 s (28 min 36 s for
+the whole of ``.ci/run``).
 
 Clean checkout
 --------------
