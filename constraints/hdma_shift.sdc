@@ -10,9 +10,9 @@ create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Shift: scan enable high selects the chains
+# Shift: scan enable high selects the chains and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# Shift: test mode high bypasses the reset synchronizers and opens the clock gates
+# Shift: test mode high bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/hdma_common.sdc
