@@ -53,8 +53,8 @@ reason = "chain 7 runs from pclk flops into clk flops, and the lockup latch hold
 # APB inputs that no register needs
 [[allow]]
 what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]", "apb_enable", "apb_wdata[*]"]
-reason = "apb_addr[1:0] is the byte offset inside a word register, apb_wdata holds no register bit above MODE with START_CREDITS and the STATUS clear bits, and a transfer is decoded in its first apb_sel cycle and ends on the registered apb_ready, so apb_enable is not needed"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "apb_addr[1:0] is the byte offset inside a word register, apb_wdata[31:5] holds no register bit, since MODE takes bits 4:0 (with START_CREDITS) and the STATUS clear bits 1:0, and a transfer is decoded in its first apb_sel cycle and ends on the registered apb_ready, so apb_enable is not needed"
 
 # Resets enter their own domain's synchronizer
 [[crossing]]
