@@ -51,16 +51,16 @@ model-check:
 # within the cores, the chain of layouts that the equivalence of each revision
 # needs first, then the sign-off runs of the testbench at SIGNOFF_CORES.
 CHECK_SIGNOFF_CORES := 4
-LANDING_CHECKS := place:4 eco-equivalence:4:place eco2-equivalence:4:eco-equivalence grade-place:4 standby-place:4 \
-    function:4 eco-function:4 eco2-function:4 grade-function:4 standby-function:4 \
+LANDING_CHECKS := place:4 eco-equivalence:4:place eco2-equivalence:4:eco-equivalence ordered-equivalence:4:eco-equivalence \
+    grade-place:4 standby-place:4 function:4 eco-function:4 eco2-function:4 ordered-function:4 grade-function:4 standby-function:4 \
     check-floorplan:1:place loops:1:place equivalence:4:place early:2:place grade-equivalence:4:grade-place \
-    standby-equivalence:4:standby-place model-check:1 eco-model-check:1 eco2-model-check:1 grade-model-check:1 \
+    standby-equivalence:4:standby-place model-check:1 eco-model-check:1 eco2-model-check:1 ordered-model-check:1 grade-model-check:1 \
     standby-model-check:1 cdc-test-expect:2 mutant-proofs:2 standby-lockstep:4 standby-lockstep-cases:4 \
     standby-wake-tests:1 standby-wake-cases:1 standby-term-proofs:1 standby-term-proof-cases:1
 
 # Copy and patch every revision's sources first, since the steps share them
 test:
-	@$(MAKE) --no-print-directory eco-source eco2-source grade-source standby-source
+	@$(MAKE) --no-print-directory eco-source eco2-source ordered-source grade-source standby-source
 	@SIGNOFF_CORES=$(CHECK_SIGNOFF_CORES) scripts/run_checks.sh $(LANDING_CHECKS)
 
 # Small picture of the placed design for runs/ and the README
@@ -79,6 +79,7 @@ power-sources: $(FINAL_DEF)
 	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG)
 	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO_CONFIG)
 	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ECO2_CONFIG)
+	@$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ORDERED_CONFIG)
 
 # Copy the sources and apply the late change's patches
 eco-source: $(ECO_SOURCE)/design.json
@@ -247,6 +248,82 @@ eco2-run: eco2-gds
 
 eco2-own: eco2-gds
 	@$(ECO2_MAKE) own-checks $(ECO2_OWN)
+
+# Ordered base revision
+# The base revision with the third revision's request ordering and without
+# START_CREDITS, for a chip whose packetizer keeps the base behaviour. Its
+# patches go on a copy of the frozen sources, and its layout is the ECO stage
+# on the base's final database, in a build of its own.
+ORDERED_SOURCE := build/ordered/src
+ORDERED_PATCHES := $(sort $(wildcard ordered/*.patch))
+ORDERED_CONFIG := signoff/hdma_ordered.toml
+ORDERED_FLOW := build/ordered/flow
+ORDERED_LAYOUT := $(ORDERED_FLOW)/layout
+ORDERED_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ORDERED_FLOW) RTL_FILES="$(addprefix $(ORDERED_SOURCE)/,$(RTL_FILES))" \
+    ECO_BASE=$(LAYOUT_DIR)
+
+# Copy the frozen sources and apply the ordered base's patches
+ordered-source: $(ORDERED_SOURCE)/design.json
+
+$(eval $(call source_stamp,ordered_source,$(ORDERED_PATCHES) design.json $(RTL_FILES) $(wildcard model/* tb/*) scripts/eco_design.py))
+$(ORDERED_SOURCE)/design.json: $(SUMS_DIR)/ordered_source.sum
+	@rm -rf $(ORDERED_SOURCE)
+	@mkdir -p $(ORDERED_SOURCE)
+	@cp -r rtl model tb $(ORDERED_SOURCE)/
+	@for patch in $(ORDERED_PATCHES); do \
+	    echo "Ordered base: applying $$patch to $(ORDERED_SOURCE)"; \
+	    patch -d $(ORDERED_SOURCE) -p1 --batch --forward --no-backup-if-mismatch --quiet < $$patch \
+	        || { rm -rf $(ORDERED_SOURCE); exit 1; }; \
+	done
+	@python3 scripts/eco_design.py design.json $(ORDERED_SOURCE) > $@.new && mv $@.new $@
+
+# Testbench, coverage and mutants of the ordered base
+ordered-function: ordered-source
+	signoff run $(ORDERED_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ordered_function
+
+# Drain bound of the ordered base's model
+ordered-model-check: ordered-source
+	@BUILD_DIR=$(abspath build/ordered/model) $(ORDERED_SOURCE)/model/run_drain_check.sh
+
+# The ordered base on the base's final layout, to GDS
+ordered-gds: ordered-source gds
+	@$(ORDERED_MAKE) eco-stream
+
+# The ordered base's layout proved equal to its RTL
+ordered-equivalence: ordered-source gds
+	@$(ORDERED_MAKE) eco-proof
+
+# Hand-off views of the ordered base, read back
+ordered-views: ordered-gds
+	@$(ORDERED_MAKE) views views-cases views-compare views-compare-cases VIEW_STAGE=eco VIEW_GDS=$(ORDERED_LAYOUT)/eco.gds
+
+ordered-views-copy: ordered-gds
+	@$(ORDERED_MAKE) views-copy VIEW_STAGE=eco VIEW_GDS=$(ORDERED_LAYOUT)/eco.gds VIEWS_COMMITTED=views/ordered
+
+# Own checks of the ordered base's layout
+ORDERED_OWN = DESIGN_DEF=$(ORDERED_LAYOUT)/eco.def DESIGN_NETLIST=$(ORDERED_LAYOUT)/eco.v GDS=$(ORDERED_LAYOUT)/eco.gds \
+    IR_REPORT=$(SIGNOFF_BUILD)/hdma_ordered/report.json DESIGN_JSON=$(ORDERED_SOURCE)/design.json OWN_BUILD=build/ordered/own
+ordered-checks: ordered-gds
+	@$(ORDERED_MAKE) own-checks $(ORDERED_OWN)
+
+# Whole sign-off of the ordered base, after its views
+ordered-signoff: ordered-gds
+	@status=0; \
+	$(MAKE) --no-print-directory ordered-views || status=1; \
+	$(MAKE) --no-print-directory ordered-run || status=1; \
+	$(MAKE) --no-print-directory ordered-own || status=1; \
+	exit $$status
+
+.PHONY: ordered-source ordered-function ordered-model-check ordered-gds ordered-equivalence ordered-views ordered-views-copy
+.PHONY: ordered-checks ordered-signoff ordered-run ordered-own
+ordered-run: ordered-gds
+	@status=0; \
+	$(OWN_PYTHON) scripts/power_sources.py $(FINAL_DEF) $(ORDERED_CONFIG) --check || status=1; \
+	signoff run $(ORDERED_CONFIG) -j $(SIGNOFF_CORES) $(call release_option,hdma_ordered) || status=1; \
+	exit $$status
+
+ordered-own: ordered-gds
+	@$(ORDERED_MAKE) own-checks $(ORDERED_OWN)
 
 # 130 MHz grade
 # The third revision's sources, with the grade's patches where it has any, laid
@@ -494,17 +571,20 @@ base-own: gds
 
 # Whole sign-off of every design
 # Each design is built to GDS and its views, then its sign-off run and its own
-# checks follow. The layouts and views of the five designs are built side by
+# checks follow. The layouts and views of the six designs are built side by
 # side, and the sign-off runs go one at a time, newest design first and in this
 # order whatever their verdicts, while the own checks of the designs already
 # run go beside them.
-SIGNOFF_STEPS := standby-gds:4 grade-gds:4 gds:4 eco-gds:4:gds eco2-gds:4:eco-gds \
+SIGNOFF_STEPS := standby-gds:4 grade-gds:4 gds:4 eco-gds:4:gds eco2-gds:4:eco-gds ordered-gds:4:gds \
     standby-abstract:4:standby-gds grade-abstract:4:grade-gds base-views:4:gds eco-views:4:eco-gds eco2-views:4:eco2-gds \
-    standby-run:$(SIGNOFF_CORES):standby-abstract grade-run:$(SIGNOFF_CORES):~standby-run+grade-abstract \
+    ordered-views:4:ordered-gds \
+    ordered-run:$(SIGNOFF_CORES):ordered-views standby-run:$(SIGNOFF_CORES):~ordered-run+standby-abstract \
+    grade-run:$(SIGNOFF_CORES):~standby-run+grade-abstract \
     base-run:$(SIGNOFF_CORES):~grade-run+base-views eco-run:$(SIGNOFF_CORES):~base-run+eco-views \
     eco2-run:$(SIGNOFF_CORES):~eco-run+eco2-views \
-    standby-checks:3:~standby-run grade-own:3:~grade-run base-own:3:~base-run eco-own:3:~eco-run eco2-own:3:~eco2-run
+    ordered-own:3:~ordered-run standby-checks:3:~standby-run grade-own:3:~grade-run base-own:3:~base-run eco-own:3:~eco-run \
+    eco2-own:3:~eco2-run
 
 signoff:
-	@$(MAKE) --no-print-directory eco-source eco2-source grade-source standby-source
+	@$(MAKE) --no-print-directory eco-source eco2-source ordered-source grade-source standby-source
 	@CHECK_LOGS=build/signoff_steps scripts/run_checks.sh $(SIGNOFF_STEPS)
