@@ -59,22 +59,26 @@ cdc-test:
 	echo "CDC verdict on $(REV_RTL), $(CDC_SYNC) synchronizer model: $$verdict$${failed:+ (failing seeds:$$failed)}$${errors:+ (seeds in error:$$errors)}"; \
 	test $$verdict = PASS
 
-# Expect the second revision to fail and the third, where its sources exist, to pass
-# The third revision is held to its own bounds: one more clk flop in each
-# request synchronizer makes core register reads ready in s+6 to s+8, and the
-# core's copy equal MODE 9 pclk cycles after an APB reset's release.
-CDC_THIRD_BOUNDS := CDC_READ_LEAST=6 CDC_READ_MOST=8 CDC_COPY_PCLK=9
+# Expect the base and second revisions to fail and the ordered base and third
+# revision to pass
+# The revisions with ordered requests are held to their own bounds: one more
+# clk flop in each request synchronizer makes core register reads ready in s+6
+# to s+8, and the core's copy equal MODE 9 pclk cycles after an APB reset's
+# release. Every revision's sources are made first, so a revision whose
+# sources cannot be made stops the test.
+CDC_ORDERED_BOUNDS := CDC_READ_LEAST=6 CDC_READ_MOST=8 CDC_COPY_PCLK=9
+CDC_EXPECTED = base:rtl:FAIL second:$(ECO_SOURCE)/rtl:FAIL ordered:$(ORDERED_SOURCE)/rtl:PASS third:$(ECO2_SOURCE)/rtl:PASS
 
-cdc-test-expect: eco-source
+cdc-test-expect: eco-source eco2-source ordered-source
 	@status=0; \
-	$(MAKE) --no-print-directory cdc-test REV_RTL=$(ECO_SOURCE)/rtl CDC_SYNC=late; \
-	verdict=$$(cat $(call cdc_work,$(ECO_SOURCE)/rtl,late)/verdict 2>/dev/null); \
-	if [ "$$verdict" = FAIL ]; then echo "Second revision: FAIL, as expected"; \
-	else echo "Second revision: expected FAIL, got $${verdict:-no verdict}"; status=1; fi; \
-	if [ -d build/eco2/src/rtl ]; then \
-	    $(MAKE) --no-print-directory cdc-test REV_RTL=build/eco2/src/rtl CDC_SYNC=late $(CDC_THIRD_BOUNDS); \
-	    verdict=$$(cat $(call cdc_work,build/eco2/src/rtl,late)/verdict 2>/dev/null); \
-	    if [ "$$verdict" = PASS ]; then echo "Third revision: PASS, as expected"; \
-	    else echo "Third revision: expected PASS, got $${verdict:-no verdict}"; status=1; fi; \
-	else echo "Third revision: not tested, build/eco2/src/rtl does not exist"; fi; \
+	for entry in $(CDC_EXPECTED); do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; folder=$${rest%%:*}; expected=$${rest#*:}; \
+	    bounds=""; [ $$expected = PASS ] && bounds="$(CDC_ORDERED_BOUNDS)"; \
+	    echo "== $$name revision, $$folder, expected $$expected"; \
+	    work=$${folder#build/}; work=build/cdc/$$(echo $${work%/} | tr / _)_late; \
+	    $(MAKE) --no-print-directory cdc-test REV_RTL=$$folder CDC_SYNC=late $$bounds; \
+	    verdict=$$(cat $$work/verdict 2>/dev/null); \
+	    if [ "$$verdict" = $$expected ]; then echo "$$name revision: $$verdict, as expected"; \
+	    else echo "$$name revision: expected $$expected, got $${verdict:-no verdict}"; status=1; fi; \
+	done; \
 	exit $$status
