@@ -172,13 +172,13 @@ Registers
      - MODE
      - read, write
      - 0
-     - bit 0 ENABLE, bit 1 RAW; other bits read 0 and must be written 0
+     - bit 0 ENABLE, bit 1 RAW; other bits must be written 0
    * - 0x00
      - MODE, second revision
      - read, write
      - 0
-     - bit 0 ENABLE, bit 1 RAW, bits 4:2 START_CREDITS; other bits read 0
-       and must be written 0
+     - bit 0 ENABLE, bit 1 RAW, bits 4:2 START_CREDITS; other bits must be
+       written 0
    * - 0x04
      - STATUS
      - read, write 1 to clear bits 1:0
@@ -206,13 +206,15 @@ Registers
      - BLOCK_BINS
      - bits 5:0 BLOCK_BINS
 
-MODE and INFO live in the APB domain. STATUS and the counters live in the core
-and are read through a snapshot, which is taken of all of them at once. READY
-is 1 once the zero-fill has ended, FRAME_OPEN and DRAIN_BUSY show the frame
-controller's state, and OVERRUN and CREDIT_ERROR are sticky until cleared.
-Writes to FRAME_COUNT, DRAIN_COUNT, OVERRUN_COUNT and INFO are ignored and
-complete without error. Any other offset completes at once with
-``apb_slverr``, for reads and writes.
+Bits without a field read 0 in all registers. MODE and INFO live in the APB
+domain. STATUS and the counters live in the core and are read through a
+snapshot, which is taken of all of them at once. READY is 1 once the zero-fill
+has ended, FRAME_OPEN and DRAIN_BUSY show the frame controller's state, and
+OVERRUN and CREDIT_ERROR are sticky until cleared. Writes to FRAME_COUNT,
+DRAIN_COUNT, OVERRUN_COUNT and INFO are ignored. They complete without error,
+except that a write to a counter completes with ``apb_slverr`` whenever an
+access to a core register does, such as during a core reset. Any other offset
+completes at once with ``apb_slverr``, for reads and writes.
 
 In the second revision START_CREDITS is the number of link credits (0 to 7)
 that the block must hold before it may start a zone packet. It is reset to 0
@@ -266,6 +268,11 @@ phases.
 A transfer completes in the cycle in which ``apb_sel``, ``apb_enable`` and
 ``apb_ready`` are high. ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 in
 every other cycle.
+
+``pclk`` may stop between any two of its cycles outside a reset. A transfer
+under way then completes after ``pclk`` starts again. The core still loads a
+configuration transfer or takes a snapshot that was requested before the stop,
+and the APB side sees the acknowledge once ``pclk`` runs.
 
 Link protocol
 -------------
@@ -372,7 +379,9 @@ Where requests meet
    * - APB access to a core register during a core reset
      - completes at once with ``apb_slverr``
    * - Read waiting for a snapshot when the core reset asserts
-     - ends with ``apb_slverr``
+     - returns without error the snapshot that the core took before the reset
+       if its acknowledge reaches the APB side before ``core_reset_sync``
+       shows the reset, and otherwise ends with ``apb_slverr``
    * - MODE access during a core reset
      - completes normally; MODE is sent to the core after the reset
    * - APB transfer during an APB reset
@@ -482,9 +491,6 @@ section on resets against the handshakes gives each phase of both handshakes.
        it stays set
    * - APB reset while a STATUS or counter read waits
      - the read is dropped with the APB state, as in the earlier revisions
-   * - Core reset while a STATUS or counter read waits
-     - ends with ``apb_slverr``, or with the snapshot taken before the reset
-       if its acknowledge was already on its way, as in the earlier revisions
    * - MODE written in the cycle in which a transfer starts
      - the new value reaches the core at the latest 10 ``pclk`` cycles after
        the end of the write's start cycle, against 8 in the earlier revisions

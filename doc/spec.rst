@@ -184,7 +184,8 @@ cycle of its last read.
 
 *Coder steps.* The coder makes at most one step per cycle. A step in cycle
 ``t`` needs the stream FIFO to hold at most 14 words in cycle ``t``, and a step
-that concerns block ``j`` needs block ``j`` loaded. The steps, in order, are:
+that concerns block ``j``, including the run tag sent before it, needs block
+``j`` loaded. The steps, in order, are:
 
 - For each block ``j`` of the zone:
 
