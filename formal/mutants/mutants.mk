@@ -8,7 +8,7 @@
 # standby revision relies on them for the units that its patch leaves as they
 # are, and has its own check of the register crossings, whose unit it changes.
 STANDBY_PROVED_UNITS := hdma_intake.sv hdma_accumulator.sv hdma_clock_gate.sv hdma_coder.sv hdma_stream_fifo.sv
-mutant-proofs: eco-source eco2-source standby-source mutant-sources
+mutant-proofs: eco-source eco2-source ordered-source standby-source mutant-sources
 	@$(OWN_PYTHON) formal/mutants/same_sources.py $(ECO2_SOURCE)/rtl $(STANDBY_SOURCE)/rtl --files $(STANDBY_PROVED_UNITS)
 	@$(OWN_PYTHON) formal/mutants/run_checks.py
 

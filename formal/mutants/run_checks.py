@@ -15,7 +15,8 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "formal" / "mutants"
 SOURCES = {"base": ROOT / "rtl", "eco": ROOT / "build" / "eco" / "src" / "rtl",
-           "eco2": ROOT / "build" / "eco2" / "src" / "rtl", "standby": ROOT / "build" / "standby" / "src" / "rtl"}
+           "eco2": ROOT / "build" / "eco2" / "src" / "rtl", "standby": ROOT / "build" / "standby" / "src" / "rtl",
+           "ordered": ROOT / "build" / "ordered" / "src" / "rtl"}
 CELL_MODEL = HERE / "icg_model.v"
 EQUIVALENCE_SCRIPT = ROOT / "tools" / "mutant_equivalence.tcl"
 
@@ -141,6 +142,10 @@ CHECKS = [
           [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
                 "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
            Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),
+    Check("m15_cfg_ack_sync_ordered", "survivor", "ordered", CROSSING_FILES,
+          [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
+                "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
+           Edit("hdma_sync.sv", "endmodule\n", SYNC_UNRESET)]),
     Check("m15_cfg_ack_sync_standby", "survivor", "standby", CROSSING_FILES,
           [Edit("hdma_apb_regs.sv", "hdma_sync #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync (",
                 "hdma_sync_unreset #(.WIDTH(1), .STAGES(3)) u_cfg_ack_sync ("),
@@ -165,6 +170,8 @@ CHECKS = [
     Check("c05_mode_write", "control", "base", CROSSING_FILES,
           [Edit("hdma_apb_regs.sv", "mode <= apb_wdata[1:0];", "mode <= {apb_wdata[1], 1'b1};")]),
     Check("c05_mode_write_eco2", "control", "eco2", CROSSING_FILES,
+          [Edit("hdma_apb_regs.sv", "mode <= apb_wdata[1:0];", "mode <= {apb_wdata[1], 1'b1};")]),
+    Check("c05_mode_write_ordered", "control", "ordered", CROSSING_FILES,
           [Edit("hdma_apb_regs.sv", "mode <= apb_wdata[1:0];", "mode <= {apb_wdata[1], 1'b1};")]),
     Check("c01_reading", "control", "eco", COMPRESSOR_FILES,
           [Edit("hdma_compressor.sv", "assign read_enable = reading & (", "assign read_enable = 1'b1 & (")]),
