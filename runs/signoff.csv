@@ -79,6 +79,26 @@ hdma_eco2,setup_slack_ns,0.671085
 hdma_eco2,synth_cells,30033
 hdma_eco2,timed_endpoints,71358
 hdma_eco2,wire_length_um,3.18904e+06
+hdma_ordered,bench_cycles,15414
+hdma_ordered,bench_drain_cycles,2123
+hdma_ordered,bench_events_per_cycle,4
+hdma_ordered,bench_idle_end_ns,127714
+hdma_ordered,bench_idle_start_ns,111046
+hdma_ordered,bench_load_end_ns,92494.9
+hdma_ordered,bench_load_start_ns,5688
+hdma_ordered,cell_area_um2,1.00589e+06
+hdma_ordered,core_area_um2,4.097e+06
+hdma_ordered,die_area_um2,4.18706e+06
+hdma_ordered,excepted_endpoints,90
+hdma_ordered,exceptions,8
+hdma_ordered,hold_slack_ns,0.08811
+hdma_ordered,max_delays_ns,8.333
+hdma_ordered,period_ns,8.333
+hdma_ordered,power_mw,16.7157
+hdma_ordered,setup_slack_ns,0.671085
+hdma_ordered,synth_cells,30002
+hdma_ordered,timed_endpoints,71310
+hdma_ordered,wire_length_um,3.1809e+06
 hdma_standby,bench_cycles,15414
 hdma_standby,bench_drain_cycles,2123
 hdma_standby,bench_events_per_cycle,4
