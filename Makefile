@@ -21,7 +21,7 @@ SIGNOFF_CORES ?= 8
 RELEASE ?=
 release_option = $(if $(filter $(1),$(RELEASE)),--release)
 
-.PHONY: all test function model-check picture signoff power-sources antenna
+.PHONY: all test function model-check drain-return-times picture signoff power-sources antenna
 .PHONY: eco-source eco-function eco-model-check eco-gds eco-views eco-views-copy eco-checks eco-cases eco-signoff
 .PHONY: eco2-source eco2-function eco2-model-check eco2-gds eco2-equivalence eco2-views eco2-views-copy eco2-checks eco2-signoff
 
@@ -45,6 +45,18 @@ function:
 # Drain bound of the reference model
 model-check:
 	model/run_drain_check.sh
+
+# Drain cycles of the reference models against the credit return time
+# Not in make test: at START_CREDITS 7 the second and third revisions miss the
+# bound at some return times, and signoff/pending lists the misses.
+drain-return-times: eco-source eco2-source
+	@status=0; \
+	for revision in base:model second:$(ECO_SOURCE)/model third:$(ECO2_SOURCE)/model; do \
+	    name=$${revision%%:*}; folder=$${revision#*:}; \
+	    echo "== $$name revision, $$folder"; \
+	    BUILD_DIR=$(abspath build/return_times)/$$name model/run_return_times.sh $$folder || status=1; \
+	done; \
+	exit $$status
 
 # Every check that a landing must pass
 # Each step is NAME:THREADS or NAME:THREADS:AFTER. The steps run side by side
