@@ -276,11 +276,13 @@ changed specification. The findings and their answers:
        a set at 32 bins counts 2,303, over the bound of 2,200 that the base
        revision meets on the same traffic.
      - high
-     - The specification counts a cycle in which a header waits below the
-       threshold as a cycle without credit, as it counts a starved cycle,
-       since the packetizer asked for the wait. The bound is stated on that
-       count (specification, Drain bound).
-     - model drain check at START_CREDITS 7; second revision's bench
+     - None in the RTL, since the wait is the threshold rule itself. The
+       specification counts the waits as drain cycles, as the base revision
+       counts every cycle with a credit available, and gives the return
+       times at which the bound is missed. The miss stands in the pending
+       list (see V2 below).
+     - ``make drain-return-times``, run r18; model drain check at
+       START_CREDITS 7; second revision's bench
    * - E2
      - At START_CREDITS 7, a packetizer that frees the space of a packet's
        last two words only when the next header arrives leaves the block
@@ -473,7 +475,7 @@ the acknowledges. The findings were in the text and in the test's bounds.
        interface say that the transfer carries MODE as it stands when it
        starts, and no clear bits.
      - specification, Resets; interface, Where requests meet in the third
-       revision
+       revision and the ordered base
    * - T3
      - A MODE write that starts in the cycle in which a transfer starts waits
        for the acknowledge, which now comes up to one ``pclk`` cycle later:
@@ -724,3 +726,63 @@ failing case was found.
      - low
      - Timed at the tree stage against the gate's early clock.
      - run r16: setup +1.22 ns, hold +1.52 ns
+
+Release 1.3
+-----------
+
+Release 1.3 (run r17) and the scripts of the project's main were read against
+the requirements, without running a flow. Each finding and its fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - In the base revision a host clears OVERRUN, the core acknowledges,
+       and a refused frame sync sets OVERRUN again. ``presetn`` then falls,
+       and the first flop of the core's request synchronizer takes the fall
+       of ``cfg_req`` one edge before the APB reset's synchronizer resolves.
+       The core loads the bus once more and clears OVERRUN, which reads 0
+       after the reset. The snapshot handshake races the same way. The
+       second revision has the same RTL, and both were offered for
+       placement.
+     - medium
+     - The ordered base: the third revision's request synchronizers on the
+       base, as a scripted change of 2 flops on the base's routed layout.
+       The ordered base and the third revision ship, and the base and the
+       second revision do not.
+     - ``make cdc-test-expect``: base and second FAIL, ordered base and
+       third PASS in 16 seeds each; run r18
+   * - V2
+     - At START_CREDITS 7 with credits returned after 3 cycles, a RAW set
+       at 8 bins ends in cycle ``f + 2,204``, and at 32 bins after 6 cycles
+       in ``f + 2,213``, with a credit available in every cycle. The
+       specification left the waits for START_CREDITS out of the count, so
+       the bound seemed to hold.
+     - medium
+     - The count is every cycle with a credit available in every revision.
+       The return times at which the second and third revisions miss the
+       bound are given in the specification, the README and the pending
+       list.
+     - ``make drain-return-times``, run r18
+   * - V3
+     - The unread-input waiver of every sign-off configuration named every
+       bit of ``apb_wdata``, so an ECO that cut ``apb_wdata[0]`` off its port
+       would not be reported.
+     - low
+     - The waiver names ``apb_wdata[31:2]`` in the base and the ordered base
+       and ``apb_wdata[31:5]`` in the others, bit by bit.
+     - sign-off structure check, run r18
+   * - V4
+     - ``make cdc-test-expect`` built only the second revision's sources and
+       skipped the third revision where its sources were missing, so on a
+       clean checkout it passed without testing a shipped revision.
+     - low
+     - The target makes the sources of every revision that it tests, and a
+       revision without sources fails.
+     - ``make cdc-test-expect``, run r18

@@ -6,23 +6,27 @@ that you can verify the block from it. Cycle terms and the timing rules of the
 data path are those of the specification, whose reference model follows both
 documents exactly.
 
-The block ships in three revisions. The second revision adds one field to
-MODE, START_CREDITS, which holds back the start of a zone packet until the
-block holds enough link credits. Everything below holds for every revision,
-except where a passage is marked as a later revision's. With START_CREDITS at 0,
-its reset value, the second revision behaves exactly as the base revision.
+The block ships in two revisions. The ordered base has the base revision's
+registers and link behavior. The third revision adds one field to MODE,
+START_CREDITS, which holds back the start of a zone packet until the block
+holds enough link credits. With START_CREDITS at 0, its reset value, the third
+revision behaves at the link exactly as the ordered base. Both order the
+register crossings against the APB reset, so that an APB reset never makes the
+core load the configuration again. The 130 MHz grade and the standby revision
+behave at every port exactly as the third revision, cycle for cycle. The
+standby revision stops its core clock while the block rests, which no port
+shows.
 
-The third revision keeps the second revision's registers and link behavior and
-orders the register crossings against the APB reset, so that an APB reset
-never makes the core load the configuration again. In exchange a STATUS or
-counter read takes one ``pclk`` cycle longer at some phases of the clocks, and
-MODE reaches the core one ``clk`` cycle later when no transfer is under way, or
-up to one ``pclk`` cycle and one ``clk`` cycle later when the write waits for a
-transfer. Passages of the third revision are marked as such.
-
-The 130 MHz grade and the standby revision behave at every port exactly as
-the third revision, cycle for cycle. The standby revision stops its core
-clock while the block rests, which no port shows.
+The ordered base replaces the base revision, and the third revision replaces
+the second. The base and the second revision are the frozen layouts from
+which the shipped revisions are made, and they are not shipped. Their register
+requests cross through synchronizers of the same length as the APB reset's, so
+a STATUS or counter read can complete one ``pclk`` cycle sooner at some phases
+of the clocks, and an APB reset just after a configuration transfer can make
+the core load it again. Everything below holds for every revision except
+where a passage is marked. A passage marked as the second revision's holds for
+the third revision too, and one marked as the third revision's holds for the
+ordered base too, which has the same register crossings.
 
 Ports
 -----
@@ -244,11 +248,11 @@ registered, so it rises in the following cycle at the earliest.
    * - STATUS write
      - ``s + 1``
      - the clear bits travel with the next configuration transfer
-   * - STATUS or counter read
+   * - STATUS or counter read, base and second revisions
      - ``s + 5`` or ``s + 6``, by the phase of ``clk`` against ``pclk``, and
        ``s + 7`` where a synchronizer's first stage resolves late
      - the values of the core in the cycle the snapshot was taken
-   * - STATUS or counter read, third revision
+   * - STATUS or counter read, third revision and ordered base
      - ``s + 6`` at every phase at the nominal clocks, and at most ``s + 8``
        where a synchronizer's first stage resolves late
      - as above
@@ -259,8 +263,8 @@ registered, so it rises in the following cycle at the earliest.
      - ``s + 1``
      - ``apb_slverr``
 
-The snapshot handshake is a toggle request through two ``clk`` flops (three
-in the third revision) and a toggle acknowledge through three ``pclk`` flops.
+The snapshot handshake is a toggle request through three ``clk`` flops (two
+in the base and second revisions) and a toggle acknowledge through three ``pclk`` flops.
 The specification's section on configuration and read-back gives its
 registers, which fix the cycle of ``apb_ready`` exactly for given clock
 phases.
@@ -288,7 +292,7 @@ Packets leave in zone order 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11,
 idle for some cycles, with credits held, while a compressor catches up.
 
 A ``link_credit`` pulse in cycle ``c`` can fund a word on the link in cycle
-``c + 2``, and this holds in both revisions and for every value of
+``c + 2``, and this holds in every revision and for every value of
 START_CREDITS.
 
 Start threshold (second revision)
@@ -317,8 +321,10 @@ packetizer returns each credit ``D`` cycles after its word, the block holds
 ``7 - D`` credits when the next header's turn comes, and one more in each
 following cycle. The header then waits ``max(0, START_CREDITS - 7 + D)``
 cycles, which is 1 cycle at START_CREDITS 6 and 2 cycles at 7 for ``D = 2``.
-The drain bound of the specification (section Drain bound) is derived from
-this rule, and counts these waits as cycles without credit.
+The block holds credits while a header waits, so these cycles count toward the
+drain bound of the specification (section Drain bound) like any other cycle
+with a credit available. At START_CREDITS 7 a frame set then exceeds 2,200
+cycles once the return time passes a limit that depends on BLOCK_BINS.
 
 The packetizer must return the credit of every word that it has taken without
 waiting for a later word. A packetizer that holds back more than
@@ -332,12 +338,13 @@ reach START_CREDITS. A credit that leaves the count below START_CREDITS funds
 no header, which is the purpose of the threshold.
 
 To tell the revisions apart, write MODE with START_CREDITS 1 while ENABLE is 0
-and read it back: the base revision reads bits 4:2 as 0. At the ports the
-third revision differs from the second in timing, and in that an APB reset
-never applies STATUS clear bits a second time. A STATUS read that completes in cycle
-``s + 5`` shows the second revision (at the nominal clocks about two start
-cycles in five give ``s + 5`` there), because the third revision never
-completes one before ``s + 6``.
+and read it back: the ordered base and the base read bits 4:2 as 0. At the
+ports the third revision differs from the second, and the ordered base from
+the base, in timing, and in that an APB reset never applies STATUS clear bits
+a second time. A STATUS read that completes in cycle ``s + 5`` shows the base
+or the second revision (at the nominal clocks about two start cycles in five
+give ``s + 5`` there), because the shipped revisions never complete one before
+``s + 6``.
 
 Where requests meet
 -------------------
@@ -467,10 +474,11 @@ prefetch buffer and the block holds at least one credit.
        transfer that follows the reset lands. The core may also load the bus
        of the last transfer again, which applies its STATUS clear bits again.
 
-Where requests meet in the third revision
------------------------------------------
+Where requests meet in the third revision and the ordered base
+--------------------------------------------------------------
 
-These outcomes replace the last row of the table above. The specification's
+These outcomes replace the last row of the table above, in the ordered base
+as in the third revision. The specification's
 section on resets against the handshakes gives each phase of both handshakes.
 
 .. list-table::

@@ -14,26 +14,30 @@ Ports and registers are given in the interface specification. This document
 gives the function, the timing at the ports, the structure and the physical
 plan.
 
-The block ships in three revisions. The second revision adds a start threshold,
-the MODE field START_CREDITS, which the scheduler must reach in credits held
-before it starts a zone packet. With START_CREDITS at 0 the second revision
-behaves exactly as the base revision.
+The base revision is the block as first laid out. The second revision adds a
+start threshold, the MODE field START_CREDITS, which the scheduler must reach
+in credits held before it starts a zone packet. With START_CREDITS at 0 the
+second revision behaves exactly as the base revision.
 
-The third revision is the second with the register crossings ordered against the
-APB reset. Its two request synchronizers in the core have three flops, so a
-request that an APB reset causes can never reach the core ahead of that reset.
-This makes the configuration transfer and the snapshot handshake one ``clk``
-cycle longer, and a write that waits for a transfer up to one ``pclk`` cycle
-and one ``clk`` cycle longer. Everything said of the second revision holds for
-the third unless a passage says otherwise.
+The third revision is the second with the register crossings ordered against
+the APB reset, and the ordered base is the base with the same change. Their
+two request synchronizers in the core have three flops, so a request that an
+APB reset causes can never reach the core ahead of that reset. This makes the
+configuration transfer and the snapshot handshake one ``clk`` cycle longer,
+and a write that waits for a transfer up to one ``pclk`` cycle and one ``clk``
+cycle longer. Everything said of the second revision holds for the third, and
+everything said of the base for the ordered base, unless a passage says
+otherwise. The ordered base and the third revision ship. The base and the
+second revision are the layouts from which they are made, and do not ship.
 
 Two more designs keep the third revision's function and are laid out
 afresh on the base's die and pins: the 130 MHz grade, at a core period of
 7.692 ns, and the standby revision, which stops ``clk`` at the root of the
 tree while the block rests.
 
-The text describes all three revisions, and the passages that belong to a
-later revision alone are marked as such.
+The text describes all four revisions, and the passages that belong to some
+of them alone are marked as such. A passage marked as the third revision's
+holds for the ordered base too, since both have the same register crossings.
 
 Terms
 -----
@@ -115,9 +119,9 @@ in the cycle ``e`` in which the sixteenth end of packet of the set is on the
 link (it was granted in cycle ``e - 1``). The drain is no longer busy from
 cycle ``e + 2``, and DRAIN_COUNT counts one in the same cycle.
 
-The sequencer spaces frame syncs at least 2,500 cycles apart, and a set drains
-in at most 2,200 link cycles (see `Drain bound`_), so a refused frame sync
-only occurs when the link is starved of credits.
+The sequencer spaces frame syncs at least 2,500 cycles apart. A RAW set ends
+well within that unless the packetizer returns its credits late (see `Drain
+bound`_), so a frame sync is normally refused only after such a drain.
 
 Block code
 ~~~~~~~~~~
@@ -399,11 +403,15 @@ model's drain check (``make model-check``) gives these figures:
 In the second revision a set can also wait at each of its 15 packet changes.
 The first header of a set finds 8 credits, because frame syncs are at least
 2,500 cycles apart, so the previous set has ended and its credits have come
-back long before. With credits returned after 2 cycles a RAW set runs at one
-word per cycle, so at START_CREDITS 7 each change costs 2 cycles (see `Start
-threshold (second revision)`_) and a set at most 30. At 6 the cost is 15
-cycles, and at 5 or less there is none. The same drain check, with
-START_CREDITS 7 written while the link is quiet, gives:
+back long before. A RAW set runs at one word per cycle, so when the packetizer
+returns each credit ``D`` cycles after its word (``D`` up to 6, for which
+the 8 credits cover the round trip), each change waits
+``max(0, START_CREDITS - 7 + D)`` cycles with credits held (see `Start
+threshold (second revision)`_). These are drain cycles like any other cycle
+with a credit available. With credits returned after 2 cycles, START_CREDITS
+7 costs 2 cycles at each change and a set at most 30, START_CREDITS 6 costs 15
+cycles a set, and 5 or less nothing. The same drain check, with START_CREDITS
+7 written while the link is quiet, gives:
 
 .. list-table:: Drain cycles of the reference model at START_CREDITS 7, credits returned after 2 cycles
    :header-rows: 1
@@ -434,20 +442,53 @@ the coders whose stream FIFOs are full, but those coders are ahead of the link,
 so on the same set START_CREDITS 7 adds at most 2 cycles at each change and no
 idle cycle inside a packet.
 
-The bound of 2,200 cycles therefore holds at every START_CREDITS for credits
-returned after 2 cycles. It depends on the packetizer's return time, though,
-where the base revision's does not. By the rule above, each further cycle of
-return time adds up to 15 cycles to a set at START_CREDITS 7. At 8 bins a
-return after 3 cycles comes to 2,204 cycles, over the bound, and at 32 bins the
-bound holds up to a return after 5 cycles.
+Each further cycle of return time adds up to 15 cycles to a set, so the
+bound of 2,200 cycles does not hold at every START_CREDITS and return time in
+the second revision. ``make drain-return-times`` runs the drain check's RAW
+case with credits returned after 2 to 8 cycles, at START_CREDITS 0 and 2 to 7
+(run r18). START_CREDITS 1 adds nothing to the grant rule, so it is not run.
+The base revision's RAW set stays within the bound at every return time
+measured, because a cycle without a credit does not count. In the second
+revision a RAW set drains within 2,200 cycles up to these return times, where
+8 means every return time measured:
 
-For that reason the second revision counts a cycle in which a header waits
-with fewer credits held than START_CREDITS as a cycle without credit, as it
-counts a starved cycle, because the packetizer asked for the wait. The bound of
-2,200 cycles is stated on that count, and it then holds at every START_CREDITS
-and return time. The figures in the table above count the waits in, and only
-the waits take a RAW set at 8 bins over 2,200 cycles when credits come back
-after 3 cycles or more.
+.. list-table:: Longest credit return time, in cycles, at which a RAW set of the second revision drains within 2,200 cycles (2 to 8 measured)
+   :header-rows: 1
+
+   * - START_CREDITS
+     - B = 8
+     - B = 16
+     - B = 32
+   * - 0 to 2
+     - 8
+     - 8
+     - 8
+   * - 3
+     - 6
+     - 8
+     - 8
+   * - 4
+     - 5
+     - 8
+     - 8
+   * - 5
+     - 4
+     - 6
+     - 8
+   * - 6
+     - 3
+     - 5
+     - 6
+   * - 7
+     - 2
+     - 4
+     - 5
+
+The first miss at each size is 2,204 cycles (8 bins, START_CREDITS 7,
+credits returned after 3 cycles), 2,206 (16 bins, START_CREDITS 7, after 5)
+and 2,213 (32 bins, the block's size, START_CREDITS 7 after 6 or
+START_CREDITS 6 after 7). The third revision's model gives the same figures.
+The pending list of the sign-off configuration holds the miss.
 
 Configuration and read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,7 +693,7 @@ within 8 pclk cycles of the later release. In the third revision this takes up
 to 9 pclk cycles after an APB reset (161.7 ns from the rise of ``presetn``,
 with every first flop late) and stays within 8 after a core reset.
 
-The minimum low times are the same in all three revisions. During an APB reset
+The minimum low times are the same in every revision. During an APB reset
 of 4 ``clk`` cycles both request synchronizers are flushed to 0, three flops
 included, long before ``apb_reset_sync`` shows the release.
 
