@@ -105,44 +105,69 @@ leaves the other domain working, as the interface document describes.
 Revisions
 ---------
 
-The block ships in three revisions with the same outline, pins, grid, SRAM
-placement and clock tree. The second adds the START_CREDITS field of MODE
-(interface document, Start threshold) and is made from the base's routed
-layout by a scripted change of 76 cells. The third orders the register
-requests behind the APB reset (specification, Resets against the handshakes)
-and is made from the second's routed layout by a scripted change of 2 flops.
-The 130 MHz grade and the standby revision keep the third revision's
-function on the same outline and pins, each with a layout of its own (below).
-Until the packetizer's owner chooses, you can place any of them. Software
-tells the base from the others by reading MODE back, and the third from the
-second only by its read latency (interface document).
+Two revisions ship, with the same outline, pins, grid, SRAM placement and
+clock tree. Place the third revision if the packetizer uses the START_CREDITS
+field of MODE (interface document, Start threshold), and the ordered base if
+it keeps the base behavior. Both order the register requests behind the APB
+reset (specification, Resets against the handshakes). Each is made by a
+scripted change on a routed layout that is not shipped:
 
-.. list-table:: Figures of each revision at the slow corner (idle power at typical)
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - Made from
+     - Change
+     - Shipped
+   * - base
+     - RTL, laid out
+     -
+     - no, replaced by the ordered base
+   * - second
+     - the base's routed layout
+     - START_CREDITS, 76 cells
+     - no, replaced by the third revision
+   * - ordered base
+     - the base's routed layout
+     - a third flop in each core request synchronizer, 2 flops and 4
+       buffers from repair
+     - yes, ``views/ordered``
+   * - third
+     - the second's routed layout
+     - the same third flops, 2 flops
+     - yes, ``views/eco2``
+
+The base and the second revision lose a sticky STATUS bit when an APB reset
+falls just after a configuration transfer (interface document, Where requests
+meet), so do not place them. The 130 MHz grade and the standby revision keep
+the third revision's function on the same outline and pins, each with a
+layout of its own (below). In both shipped revisions a STATUS or counter
+read completes in cycle ``s + 6`` of ``pclk`` at the nominal clocks and by
+``s + 8`` at the latest, and the core's copy of MODE follows a write within
+10 ``pclk`` cycles and the release of an APB reset within 9 (interface
+document, APB transfers and Start threshold). Software tells the ordered base from the third
+revision by reading MODE back (interface document, Start threshold).
+
+.. list-table:: Figures of each shipped revision at the slow corner (idle power at typical)
    :header-rows: 1
 
    * - Figure
-     - Base (run r05)
-     - Second revision (run r06)
+     - Ordered base (run r18)
      - Third revision (run r09)
    * - Idle standard-cell power, share of the workload's
-     - 13.2% (1.664 of 12.581 mW)
-     - 13.5% (1.698 of 12.614 mW)
+     - 13.3% (1.679 of 12.594 mW)
      - 13.5% (1.710 of 12.625 mW)
    * - Packer pointer loop slack
-     - +3.09 ns
      - +3.09 ns
      - +3.09 ns
    * - Credit and grant loop slack
      - +4.43 ns
      - +3.75 ns, with the threshold compare
-     - +3.75 ns
    * - Same-word forward loop slack
-     - +2.15 ns
      - +2.15 ns
      - +2.15 ns
    * - Worst setup and hold slack, sign-off
      - +0.671, +0.088 ns
-     - +0.671, +0.087 ns
      - +0.671, +0.087 ns
 
 The loop slacks come from the own loop check on each final layout, on wires
@@ -274,9 +299,9 @@ Free clock sinks for later changes
 ----------------------------------
 
 A later change that adds a flop needs a clock leaf with a free sink, since a
-leaf may drive 8 sinks at most. On the released revisions the configuration
-leaves are those of the base, and ``config_leaf_1`` holds 8 sinks since the
-third revision. The grade's tree keeps named leaves of 5 sinks at most in each
+leaf may drive 8 sinks at most. The ordered base and the third revision keep
+the base's configuration leaves, and ``config_leaf_1`` holds 5 sinks in the
+ordered base and 8 in the third revision. The grade's tree keeps named leaves of 5 sinks at most in each
 region, each buffered by an ``sg13g2_buf_4`` that the tree builder leaves as
 placed:
 
@@ -363,8 +388,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/flow/views``
-and reads each of them back, and ``make eco-views`` and ``make eco2-views`` do
-the same for the second and third revisions into ``build/eco/flow/views`` and
+and reads each of them back, and ``make ordered-views``, ``make eco-views`` and
+``make eco2-views`` do the same for the ordered base and the second and third
+revisions into ``build/ordered/flow/views``, ``build/eco/flow/views`` and
 ``build/eco2/flow/views``. The abstract and the timing models of each are
 committed in ``views/``, and each sign-off run holds them to
 the rebuilt ones. Make remakes only the views whose layout or
@@ -410,22 +436,32 @@ models.
      - slow
      - typ
      - fast
-   * - base (``views/base``)
+   * - ordered base (``views/ordered``)
      - functional
      - ``hdma_slow``
      - ``hdma_typ``
      - ``hdma_fast``
-   * - base (``views/base``)
+   * - ordered base (``views/ordered``)
      - scan shift
      - ``hdma_shift_slow``
      - ``hdma_shift_typ``
      - ``hdma_shift_fast``
-   * - second (``views/eco``)
+   * - base (``views/base``), not shipped
      - functional
      - ``hdma_slow``
      - ``hdma_typ``
      - ``hdma_fast``
-   * - second (``views/eco``)
+   * - base (``views/base``), not shipped
+     - scan shift
+     - ``hdma_shift_slow``
+     - ``hdma_shift_typ``
+     - ``hdma_shift_fast``
+   * - second (``views/eco``), not shipped
+     - functional
+     - ``hdma_slow``
+     - ``hdma_typ``
+     - ``hdma_fast``
+   * - second (``views/eco``), not shipped
      - scan shift
      - ``hdma_shift_slow``
      - ``hdma_shift_typ``

@@ -323,8 +323,9 @@ following cycle. The header then waits ``max(0, START_CREDITS - 7 + D)``
 cycles, which is 1 cycle at START_CREDITS 6 and 2 cycles at 7 for ``D = 2``.
 The block holds credits while a header waits, so these cycles count toward the
 drain bound of the specification (section Drain bound) like any other cycle
-with a credit available. At START_CREDITS 7 a frame set then exceeds 2,200
-cycles once the return time passes a limit that depends on BLOCK_BINS.
+with a credit available. From START_CREDITS 3 up, a RAW frame set then takes
+more than 2,200 cycles once the return time passes a limit that depends on
+START_CREDITS and BLOCK_BINS.
 
 The packetizer must return the credit of every word that it has taken without
 waiting for a later word. A packetizer that holds back more than
