@@ -226,6 +226,18 @@ corner with 50 ps uncertainty.
      - as r11 and r16
      - as r11 and r16
      - `r17_release_1_3.rst <r17_release_1_3.rst>`_
+   * - r18
+     - 1c6b068
+     - the ordered base as an ECO on r05's layout, GDS, views, whole sign-off runs; the drain bound against the credit return time
+     - +0.58 (sign-off's RC)
+     - +0.671
+     - 0.00
+     - +0.09 / +0.088
+     - incremental, no overflow reported
+     - 0 router violations, 0 DRC markers at sign-off
+     - 6 cells added (2 flops, 4 buffers from repair), 0 removed, 0 moved
+     - 53.97%
+     - `r18_ordered_base.rst <r18_ordered_base.rst>`_
 
 ``signoff.csv`` holds the main figures that the sign-off run compares within
 2%. It is written by the sign-off command itself, with ``--record``, and was
@@ -238,4 +250,5 @@ command on ``signoff/hdma_eco2.toml``, those of the 130 MHz grade
 (``hdma_130``) from the layout of r11 by the same command on
 ``signoff/hdma_130.toml``, and those of the standby revision
 (``hdma_standby``) from the final layout of r16 by the same command on
-``signoff/hdma_standby.toml``.
+``signoff/hdma_standby.toml``. The ordered base's rows (``hdma_ordered``) come
+from its first whole run of r18, with ``--record``.

@@ -9,42 +9,62 @@ APB port gives the mode, the frame counters and the status.
 
 <img src="runs/r15_standby_routed.png" width="480" alt="Routed standby revision: eight SRAMs in four lane bands on the west side, logic to the east, link port registers on the east edge">
 
-The block ships in three revisions at a 120 MHz core clock, all on one
-outline: the base, the second revision (the START_CREDITS threshold, a
-scripted ECO of 76 cells on the base's routed layout) and the third (register
-requests ordered behind the APB reset, an ECO of 2 flops). Two designs keep
-the third revision's function and are laid out afresh on the base's die and
-pins: the 130 MHz grade at 7.692 ns, and the standby revision, which stops
-the core clock at the root while the block rests and halves its idle power.
-Nothing is signed off: every design passes every sign-off check but those
-listed below, which stay open in `signoff/pending`.
+Two revisions ship at a 120 MHz core clock, on one outline. The ordered base
+has the base behavior at the link, and the third revision adds the
+START_CREDITS threshold of the late change. Both order their register
+requests behind the APB reset. Each is a scripted change of 2 flops on a
+routed layout that does not ship: the ordered base on the base, and the third
+revision on the second revision (the START_CREDITS change, 76 cells on the
+base). The ordered base replaces the base and the third revision replaces the
+second, because in those two an APB reset just after a configuration transfer
+can apply its STATUS clear bits a second time. Two more designs keep the third
+revision's function and are laid out afresh on the base's die and pins: the
+130 MHz grade at 7.692 ns, and the standby revision, which stops the core
+clock at the root while the block rests and halves its idle power. Nothing is
+signed off: every design misses the mutant score, and the designs with
+START_CREDITS miss the drain bound at late credit returns, as listed below.
 
-| Target | Specification | Base (r05) | Second (r06) | Third (r09) | 130 MHz grade (r11, r13) | Standby (r15, r16) | Source |
-|---|---|---|---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns (grade 7.692 ns) | +0.671 ns | +0.671 ns | +0.671 ns | +0.264 ns | +0.780 ns | sign-off |
-| Hold, fast corner, 50 ps uncertainty | met | +0.088 ns | +0.087 ns | +0.087 ns | +0.074 ns | +0.022 ns | sign-off |
-| Event throughput | 4 events per cycle | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | bench `workload` |
-| Drain of a RAW frame set | at most 2,200 cycles | 2,123 | 2,153 at threshold 7 | 2,153 at threshold 7 | 2,123 | 2,123 | bench |
-| Size | about 31,000 cells | 30,031 | 30,075 | 30,033 | 30,075 | 30,188 | sign-off |
-| Outline | 1.5:1 at 54% | 2,506.08 x 1,670.76 um, 53.96% | same die, 53.99% | same die, 53.99% | same die and pins, 53.86% | same die and pins, 54.11% | own checks |
-| Clock skew, insertion delay | 0.6 ns, 2.7 ns | 0.467, 2.215 ns | 0.467, 2.215 ns | 0.467, 2.215 ns | 0.470, 2.282 ns | 0.418, 2.444 ns | own check |
-| Loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | +3.09, +3.75, +2.15 ns | +2.20, +3.04, +1.74 ns | +2.85, +3.37, +2.23 ns | own check |
-| Idle power | at most 15% of load | 13.2% | 13.5% | 13.5% | 14.0% (1.771 of 12.617 mW) | 6.3% (0.810 of 12.941 mW) | own check |
-| Standby: idle, load power | at most 0.855 mW, 13.004 mW | | | 1.710, 12.625 mW | | 0.810, 12.941 mW | own check |
-| Gated flops | at least 90% | 99.2% | 99.1% | 99.1% | 99.2% | 99.3% | own check |
-| Static IR drop, VDD and VSS | 3% per rail, 1% the block's share | 0.052%, 0.060% | 0.052%, 0.060% | 0.052%, 0.060% | 0.059%, 0.060% | 0.071%, 0.060% | sign-off, own check |
-| Scan | eight chains within 1% | 1,363 to 1,364 | 1,363 to 1,372 | 1,363 to 1,374 | 1,364 to 1,365 | 1,366 to 1,367 | own check |
-| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | clean | sign-off |
-| Mutants caught | 26 of 30 | 23 of 30 | 22 of 30 | 23 of 30 | 23 of 30 | 23 of 30 | sign-off, `make mutant-proofs` |
+| Target | Specification | Ordered base (r18) | Third revision (r09) | 130 MHz grade (r11, r13) | Standby (r15, r16) | Source |
+|---|---|---|---|---|---|---|
+| Setup, slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns (grade 7.692 ns) | +0.671 ns | +0.671 ns | +0.264 ns | +0.780 ns | sign-off |
+| Hold, fast corner, 50 ps uncertainty | met | +0.088 ns | +0.087 ns | +0.074 ns | +0.022 ns | sign-off |
+| Event throughput | 4 events per cycle | 4.000 | 4.000 | 4.000 | 4.000 | bench `workload` |
+| Drain of a RAW frame set, credits returned after 2 cycles | at most 2,200 cycles | 2,123 | 2,123, and 2,153 at START_CREDITS 7 | as the third | as the third | bench, reference model |
+| Drain of a RAW frame set at 32 bins, credits returned after 3 to 8 cycles | at most 2,200 cycles | 2,123 at most (base model) | 2,213, over, at START_CREDITS 7 after 6 cycles and 6 after 7; within at 5 or less | as the third | as the third | reference model, r18 |
+| Size | about 31,000 cells | 30,002 | 30,033 | 30,075 | 30,188 | sign-off |
+| Outline | 1.5:1 at 54% | 2,506.08 x 1,670.76 um, 53.97% | same die, 53.99% | same die and pins, 53.86% | same die and pins, 54.11% | own checks |
+| Clock skew, insertion delay, with the 5% derate | 0.6 ns, 2.7 ns | 0.530, 2.416 ns | 0.529, 2.416 ns | 0.565, 2.511 ns | 0.481, 2.666 ns | final stage of the flow, r18 |
+| Loops: packer, credit and grant, forward | one cycle | +3.09, +4.43, +2.15 ns | +3.09, +3.75, +2.15 ns | +2.20, +3.04, +1.74 ns | +2.85, +3.37, +2.23 ns | own check |
+| Idle power | at most 15% of load | 13.3% (1.679 of 12.594 mW) | 13.5% | 14.0% (1.771 of 12.617 mW) | 6.3% (0.810 of 12.941 mW) | own check |
+| Standby: idle, load power | at most 0.855 mW, 13.004 mW | | 1.710, 12.625 mW | | 0.810, 12.941 mW | own check |
+| Gated flops | at least 90% | 99.2% | 99.1% | 99.2% | 99.3% | own check |
+| Static IR drop, VDD and VSS | 3% per rail, 1% the block's share | 0.052%, 0.060% | 0.052%, 0.060% | 0.059%, 0.060% | 0.071%, 0.060% | sign-off, own check |
+| Scan | eight chains within 1% | 1,363 to 1,365 | 1,363 to 1,374 | 1,364 to 1,365 | 1,366 to 1,367 | own check |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | sign-off |
+| Mutants caught | 26 of 30 | 23 of 30 | 23 of 30 | 23 of 30 | 23 of 30 | sign-off, `make mutant-proofs` |
+
+The design is built at 32 bins a block. The drain figures at other return
+times come from the reference model, which the bench holds cycle for cycle
+to the RTL; the specification's section Drain bound gives the whole table.
+The base (run r05) and the second revision (run r06) keep their figures in
+`runs/`.
 
 What stays open, with its figure:
 
 - The mutant score of every design, against a bar of 26 of 30. A property
   check of each survivor's unit proves, under the specification's
-  assumptions alone, that none can change an output (run r07,
+  assumptions alone, that none can change an output (runs r07 and r18,
   `make mutant-proofs`), so no test can catch them. Two of the standby
   revision's survivors hold a term of its clock enable at 1, which changes
   no output; the standby's own wake tests catch them (run r14).
+- The drain bound in the third revision, the grade and the standby
+  revision, which share the START_CREDITS rule. A header that waits for
+  START_CREDITS holds credits, so its waits count, and when the packetizer
+  returns credits late a RAW set takes longer than 2,200 cycles: at 32
+  bins from 2,213 cycles (START_CREDITS 7 and credits returned after 6
+  cycles, or 6 after 7), and at 8 bins from 2,204 (START_CREDITS 7 after 3
+  cycles). The wait is the threshold rule itself (`make drain-return-times`,
+  run r18).
 - Ten terms of the standby enable, all of the drain, are neither caught by
   a test when removed alone nor proved implied (run r14).
 - A release allows no open item, so the release runs of the grade and of
@@ -52,14 +72,14 @@ What stays open, with its figure:
   r17).
 
 The figures come from the runs named in the columns, in `runs/`, on the
-layouts that the last commit builds. Release 1.1 (the three revisions) is
-commit 48db585 (run r10), release 1.2 (adding the grade) is commit 0f8f93c
-(run r12), and release 1.3 (adding the standby revision) is commit f4201ec
-(run r17). On release 1.3, `make signoff` from a clean checkout gave SIGNOFF
-OPEN for the base, the second and the third revision, open: mutants, and the
-release runs (`signoff run --release`) of the grade and the standby revision
-gave SIGNOFF FAIL, failed: mutants; every other check passed. The grade had
-no whole run without the release bars on that commit.
+layouts that the last commit builds. Run r18 (the ordered base and the
+drain table) ran on the design and flow files of commit 1c6b068, which later
+commits leave as they are. The other designs' layouts are those of
+release 1.3 (commit f4201ec, run r17), where `make signoff` from a clean
+checkout gave SIGNOFF OPEN for the base, the second and the third revision,
+open: mutants, and the release runs of the grade and the standby revision
+gave SIGNOFF FAIL, failed: mutants. The ordered base's whole sign-off run
+(r18) gave SIGNOFF OPEN, 31 passed, open: mutants.
 
 ## Building and signing off
 
@@ -71,10 +91,11 @@ databases.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that every landing passes, side by side within the machine's cores: each design's bench, coverage and mutants, the models' drain checks, the flow through placement with its floorplan check, early sign-off and equivalence, the register crossing test, the mutant property checks, and the standby revision's lockstep test, wake tests and enable proofs |
-| `make gds`, `make eco-gds`, `make eco2-gds`, `make grade-gds`, `make standby-gds` | each design's layout to GDS, in `build/flow`, `build/eco`, `build/eco2`, `build/grade` and `build/standby` |
+| `make test` | the checks that every landing passes, side by side within the machine's cores: each design's bench, coverage and mutants, the models' drain checks, the flow through placement with its floorplan check, early sign-off and equivalence, the register crossing test of every revision, the mutant property checks, and the standby revision's lockstep test, wake tests and enable proofs |
+| `make gds`, `make eco-gds`, `make eco2-gds`, `make ordered-gds`, `make grade-gds`, `make standby-gds` | each design's layout to GDS, in `build/flow`, `build/eco`, `build/eco2`, `build/ordered`, `build/grade` and `build/standby` |
 | `make signoff` | every design: its layout and views, their read-back and comparison, the whole sign-off run (one at a time), and the own checks with their bad cases; `RELEASE="hdma_130 hdma_standby"` adds the release bars to the runs of the levels it names |
-| `make grade-signoff`, `make standby-signoff` | the same for one design alone |
+| `make ordered-signoff`, `make grade-signoff`, `make standby-signoff` | the same for one design alone |
+| `make drain-return-times` | the reference models' drain of a RAW set with credits returned after 2 to 8 cycles, at each START_CREDITS; it fails while the drain bound is missed |
 
 ## Documents
 
