@@ -181,6 +181,22 @@ register reads, bit by bit. ``signoff run --only structure`` on each layout of
 the working build passed, with 33 listed unread inputs on the base and 30 on
 the second and third revisions, the grade and the standby revision.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of fc3f1b9 with an empty ``HOME`` ran the 32
+steps of ``make test``, three more than release 1.3 (the ordered base's
+bench, equivalence and drain check), with the machine otherwise idle:
+
+.. code-block:: text
+
+   Checks took 2546 s
+   32 passed, 0 failed
+   real	42m32.922s
+
+The longest steps are the mutant runs of each design (12 to 16 minutes each,
+four threads) and the mutant property checks (18 minutes).
+
 Not run
 -------
 
