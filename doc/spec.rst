@@ -1167,7 +1167,8 @@ Size
 The compressor is the only unit whose size follows ``BLOCK_BINS``, through its
 block slots and the plane selection. At the first synthesis (run r01) the
 block had 19,392 cells at 8 bins, 22,772 at 16 and 29,359 at 32, against the
-planned 31,000, so ``BLOCK_BINS`` is 32. The drain bound holds at every size.
+planned 31,000, so ``BLOCK_BINS`` is 32. At every size the drain bound holds
+up to the credit return times given in `Drain bound`_.
 
 The RTL is frozen at commit 4caee64 (run r04), with 30,031 synthesized cells
 and 10,908 registers. Its outline at 54% utilization is a core of 2,485.92 by
